@@ -1,0 +1,207 @@
+.. ============================================================================
+.. plan.rst  Specification: levels, clocking, floorplan and budgets
+.. ============================================================================
+
+=========================================
+Baseband Accelerator Tile: Specification
+=========================================
+
+1 Design
+========
+
+The tile is a dataflow accelerator for one 100 MHz uplink carrier of a 5G base-station
+chip. Antenna samples from the front end are written into ring buffers, a host submits
+kernels as descriptors, and a kernel fires once every input buffer that its descriptor
+names is complete. Eight streaming units run the kernels, each with a two-lane complex
+multiply-accumulate and its own buffer bank, and results leave on the egress port to the
+channel decoder. The firing rule and the need for queueing after the match follow the
+Manchester prototype dataflow computer (Gurd, Kirkham and Watson, 1985, section on
+evaluation results).
+
+The ports, registers, descriptor format, kernels and every ordering rule are given in
+the companion document, Baseband Accelerator Tile: Interface. This document gives the
+levels, clocking, floorplan, power and budgets.
+
+The tile is built in ASAP7 at 983.04 MHz, a period of 1.01725 ns, in two levels. Table 1
+lists them.
+
+.. list-table:: Table 1. Levels
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Planned cells
+   * - stream_unit
+     - 8, u_unit0 to u_unit7
+     - task queue, address generators, two MAC lanes, bank of four SRAMs, coefficient
+       SRAM
+     - 26,000
+   * - bba_tile
+     - 1
+     - scheduler, buffer allocator, crossbars, ring-buffer writer, descriptor loader,
+       egress reader, APB registers, PLL control, clock and reset
+     - 18,000
+
+Every SRAM is the kit's fakeram_256x64 (16.72 x 42 um, pins on one 42 um edge on M4,
+typical view only), five in each unit and forty in all. The PLL, bba_pll, is a
+40 x 40 um black box whose LEF, Liberty and model are written from the figures of the
+statement of work.
+
+2 Clocks and Modes
+==================
+
+2.1 Clocks
+----------
+
+The PLL multiplies the 122.88 MHz reference by 8 to 983.04 MHz. Full-rate ingress of 16
+antennas at 122.88 Msps is 1,966.08 Msamples/s, exactly one 64-bit word of two samples
+per core cycle, so the ring-buffer writer has no spare cycle and ingress_tready is low
+only in reset. Table 2 lists the clocks as the constraints name them.
+
+.. list-table:: Table 2. Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - core_clk
+     - PLL output pin, through the test bypass mux
+     - 1.01725 ns
+     - main clock
+   * - ref_clk
+     - port ref_clk
+     - 8.138 ns
+     - asynchronous to the others
+   * - apb_clk
+     - port apb_clk
+     - 10 ns
+     - asynchronous to the others
+   * - test_clk
+     - port test_clk
+     - 10 ns
+     - shift mode only
+
+Inside stream_unit the clock port is clk, named core_clk in func and test_clk in shift.
+core_clk is forwarded on core_clk_out for the logic beside the tile.
+
+2.2 Modes
+---------
+
+There are two modes. In func, test_mode and scan_en are 0. In shift both are 1, the
+clock mux of every domain selects test_clk, and every chain shifts at 100 MHz with the
+PLL bypassed. The unit has four chains and the top eight, with the units' chains
+stitched into the top's. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and
+30 ps uncertainty, and hold at SS and FF with 8 ps. Power and IR drop use the typical
+corner.
+
+2.3 Resets
+----------
+
+rst_n resets the core domain alone. apb_rst_n resets the APB domain and the reference
+domain, which holds the PLL settings, so a core reset never disturbs the clock. Each
+reset is asserted asynchronously and released through a two-stage synchronizer of its
+own domain. ASAP7 scan flops have no asynchronous reset, so every other flop takes a
+synchronous reset from its domain's synchronizer. The core reset is also held while the
+PLL is unlocked.
+
+3 Clock Tree
+============
+
+The PLL output passes the test bypass mux and runs with a non-default rule north on M7
+in the west column and east on M6 in the strip to the centre of the strip. A balanced
+tree feeds the eight unit clock pins, each at the middle of the unit's strip edge, and
+the leaf clusters of the top. Top leaves are delayed to match the unit's internal
+latency, which its timing model states. Port budgets count from the mean clock arrival
+at the port registers, so port flops sit near that mean. Table 3 splits the clock
+targets between the levels.
+
+.. list-table:: Table 3. Clock targets by level
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Top
+     - Unit
+     - Margin
+   * - Insertion delay, PLL pin to any flop or SRAM
+     - 600 ps
+     - 350 ps to unit pins
+     - 200 ps
+     - 50 ps
+   * - Skew across both levels
+     - 100 ps
+     - 25 ps at unit pins, 35 ps top leaves against unit sinks
+     - 40 ps
+     -
+
+4 Floorplan
+===========
+
+The die is a rectangle of about 2:1. The units stand in two rows of four with the top's
+strip, about 20 um high, between them; the south row is mirrored about the x axis so
+that every unit's port edge faces the strip. A west column about 60 um wide holds the
+PLL at the southwest corner inside its 10 um keep-out, then above it the clock and reset
+control, the reference-domain registers, the ingress path and the ring-buffer writer,
+and at its north end the scheduler, the descriptor loader and the APB registers. The
+egress reader sits at the east end of the strip beside the egress pins. The crossbar is
+built as one slice per unit in the strip, in front of that unit's ports, with its buses
+on M6 and M7 over the units. Channels between units are at most 12 um and hold only
+repeaters.
+
+Each unit is laid out at 54% utilization with its ports and clock pin on the strip
+edge. The SRAMs stand along the far edge in R0 and MY, as two pairs whose pin edges face
+each other across a routing channel, and the coefficient SRAM beside them. The sizes are
+derived in the floorplan note, Baseband Accelerator Tile: Floorplan.
+
+5 Power
+=======
+
+The supplies are VDD, VSS and VDD_PLL. A unit has M1 rails and M2 to M5 straps, and its
+supply pins are its M5 straps. The top has a mesh on M8 and M9 fed from a bump array on
+M9, with via stacks through M6 and M7 to the units' straps and the top's own rails.
+VDD_PLL comes from two dedicated bumps above the PLL over local M8 and M9 straps to the
+PLL's pins on M8. The PLL draws 4 mW. Static IR drop is 2% per rail, shared as 0.5% in
+the unit and 1.5% at the top, with 3 mW for every active SRAM.
+
+6 Budgets
+=========
+
+Table 4 collects the budgets that the layout must meet.
+
+.. list-table:: Table 4. Budgets
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Setup slack at SS with scan, clock gates, 5% OCV and 30 ps uncertainty
+     - at least 0 in both levels and flat
+   * - Hold slack at SS and FF with 8 ps uncertainty
+     - at least 0 in both levels and flat
+   * - Unit boundary
+     - ports registered on both sides; crossbar wire and arbitration in the top's cycle
+   * - Read latency, farthest bank, no contention
+     - at most 10 cycles (built: 8)
+   * - SRAM stages
+     - 1.4 times the typical view: 305 ps clock to output, 70 ps setup
+   * - Completion match
+     - one completion per cycle, all 32 entries, in one cycle
+   * - SLVT share of cells
+     - at most 28% (LVT base)
+   * - Cells
+     - 26,000 a unit and 18,000 at the top (sign-off limits 52,000 and 36,000)
+   * - Unit utilization, channels, outline
+     - 54%, 12 um, about 2:1
+   * - Layers
+     - unit M1 to M5, top M1 to M7, M8 and M9 for power
+   * - Clock insertion and skew
+     - 600 ps and 100 ps from the PLL output to every flop and SRAM
+   * - Port delays
+     - ingress 360 ps, egress 400 ps, descriptor 510 ps, APB 5 ns
+   * - PLL
+     - settings 150 ps setup and 50 ps hold on ref_clk, reference transition 25 ps
+   * - IR drop
+     - 2% per rail, 0.5% unit and 1.5% top
+   * - MAC throughput with ingress at full rate
+     - at least 98% of two complex MACs per cycle per unit
