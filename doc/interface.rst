@@ -364,10 +364,12 @@ For output k from 0 to count_m1, with L = inner_count_m1 + 1 products:
 
     input word   (base + k * outer_stride + j * inner_stride) mod 128 of in0, j = 0 .. L-1
     coefficient  (coef_base + c_j) mod 256, with c_0 = 0 and
-                 c_(j+1) = c_j + coef_stride, less coef_modulo when that is >= coef_modulo
+                 t = (c_j + coef_stride) mod 512
+                 c_(j+1) = t - coef_modulo when t >= coef_modulo, else t
     result       word k of the output buffer
 
-c_j is computed in 9-bit unsigned arithmetic. The coefficient word's lane 0 and lane 1
+c_j is a 9-bit unsigned value, and coef_modulo 0 stands for 256. When coef_stride is
+below coef_modulo, c_j stays below coef_modulo. The coefficient word's lane 0 and lane 1
 halves multiply the input word's lane 0 and lane 1 samples.
 
 7.3 combine
@@ -444,7 +446,8 @@ pins from the reference domain, where the PLL samples them.
 ---------
 
 Table 9.1 lists the ports of stream_unit. Every output is driven by a flop and every
-input feeds flops directly.
+input feeds flops directly. The ready inputs also enable the output register whose
+transfer they acknowledge, and nothing else.
 
 ==================  ===  =====  ===================================================
 Port                Dir  Width  Function
@@ -505,7 +508,8 @@ Read responses return in request order, at most one per cycle, with no back-pres
 Without contention a read takes eight cycles from the unit's request register to its
 data register, and at most ten. Writes are acknowledged on wr_ack at the bit of their
 slot, once each, when they reach the SRAM. A unit reports a task done only when every
-write of that task has been acknowledged.
+write of that task has been acknowledged. The two slots can finish in either order, and
+when both finish in one cycle slot 0 is reported first.
 
 10 Bank Arbitration
 ===================
