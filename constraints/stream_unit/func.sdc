@@ -1,0 +1,16 @@
+# ============================================================================
+# func.sdc  Streaming unit, functional mode
+# ============================================================================
+
+# A flow that reads a copy of this file finds func_views.sdc by its path in
+# the repository instead.
+set views [file join [file dirname [info script]] func_views.sdc]
+if {![file exists $views]} {
+  set views constraints/stream_unit/func_views.sdc
+}
+source $views
+
+# ----------------------------------------------------------------------------
+# Port drivers
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
