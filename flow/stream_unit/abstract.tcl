@@ -1,0 +1,26 @@
+# ============================================================================
+# abstract.tcl  Streaming unit LEF abstract and timing view
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+# One session a corner, so that each view holds only its own corner's
+# clock-to-output times
+set corner   $::env(CORNER)
+set abstract $::env(ABSTRACT_DIR)
+file mkdir $abstract
+
+read_libraries $corner
+read_db $build_dir/3_place.odb
+
+# The view is timed without port drivers, which would otherwise count the
+# clock port's driving cell into every arc
+read_constraints $::env(VIEW_SDC_FILE) $report_dir/abstract_[string tolower $corner]_sdc.log
+set_parasitic_model
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_[string tolower $corner] \
+  $abstract/${design}_[string tolower $corner].lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $abstract/$design.lef
+}
