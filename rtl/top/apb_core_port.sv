@@ -1,0 +1,102 @@
+// ============================================================================
+// apb_core_port.sv  Core-domain end of the register handshake
+// ============================================================================
+
+module apb_core_port (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request,
+  input  logic        hold_write,
+  input  logic [11:0] hold_addr,
+  input  logic [31:0] hold_wdata,
+  output logic        ack,
+  output logic [31:0] rsp_rdata,
+  output logic        rsp_err,
+
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_err
+);
+
+  logic        request_seen;
+  logic        start;
+  logic        busy_q;
+  logic        reg_req_q;
+  logic        ack_q;
+  logic        rsp_load;
+  logic        reg_write_q;
+  logic [11:0] reg_addr_q;
+  logic [31:0] reg_wdata_q;
+  logic [31:0] rsp_rdata_q;
+  logic        rsp_err_q;
+
+  sync_bit u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  assign start = request_seen & ~ack_q & ~busy_q;
+
+  // In reset the acknowledge follows the request, so a request pending across a core reset
+  // ends with an error at the APB side and is never carried out after the reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+      reg_req_q <= 1'b0;
+      ack_q <= request_seen;
+    end else begin
+      reg_req_q <= start;
+      if (start) begin
+        busy_q <= 1'b1;
+      end else if (reg_ack) begin
+        busy_q <= 1'b0;
+      end
+      if (reg_ack) begin
+        ack_q <= 1'b1;
+      end else if (~request_seen) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  // request taken from the held APB registers
+  always_ff @(posedge clk) begin
+    if (start & rst_n) begin
+      reg_write_q <= hold_write;
+      reg_addr_q <= hold_addr;
+      reg_wdata_q <= hold_wdata;
+    end
+  end
+
+  // response held until the next request
+  assign rsp_load = rst_n ? reg_ack : (request_seen & ~ack_q);
+
+  always_ff @(posedge clk) begin
+    if (rsp_load) begin
+      rsp_rdata_q <= reg_rdata & {32{rst_n}};
+      rsp_err_q <= reg_err | ~rst_n;
+    end
+  end
+
+  assign reg_req = reg_req_q;
+  assign reg_write = reg_write_q;
+  assign reg_addr = reg_addr_q;
+  assign reg_wdata = reg_wdata_q;
+  assign ack = ack_q;
+  assign rsp_rdata = rsp_rdata_q;
+  assign rsp_err = rsp_err_q;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // exactly one acknowledge per request, possibly in the cycle of reg_req
+  assert property (@(posedge clk) disable iff (!rst_n) reg_ack |-> busy_q);
+
+endmodule
