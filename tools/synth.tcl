@@ -41,7 +41,7 @@ flow_source $platform/setRC.tcl
 # ----------------------------------------------------------------------------
 # Flops are plain LVT rising-edge flops with a scan twin (DFFHQN to SDFH),
 # which scan insertion swaps later. The asynchronous flop serves only the
-# reset synchronizers. Clock gates come from the RTL alone.
+# reset synchronizers. Clock gates come from the RTL and from synthesis.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
   SDF* DHL* DLL* DFFLQ* DFFHQx4*
@@ -54,10 +54,11 @@ set_port_buffer BUFx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
-# Every register of the RTL keeps its name and polarity, constant and equal
-# ones too, so that the RTL check pairs them until the outline is frozen.
+# Registers keep their names and polarity, so that the RTL check pairs them.
+# They are not kept as cells: a kept register keeps its enable multiplexer,
+# and clock gates in place of those multiplexers save about a fifth of the
+# top level's cells.
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
 
 # ----------------------------------------------------------------------------
@@ -81,6 +82,9 @@ read_sdc -read_dir /opt/signoff constraints/$level/func.sdc
 # every port by its depth.
 set_clock_latency 0 [all_clocks]
 
+# Enables of four or more bits become clock gates. Their test pins are tied
+# low here and joined to scan_en when the scan flops go in.
+set_clock_gating -cells {ICGx2_ASAP7_75t_L} -min_bits 4
 synthesize -effort high -stages $out/stages
 
 # ----------------------------------------------------------------------------
