@@ -119,8 +119,8 @@ that covers it. Runs are named by their plusargs (section 9 of the plan).
      - Ring writes forced onto a macro stall reads of that macro, so MAC throughput falls
        below the 98% goal at full ingress.
      - medium
-     - A four-entry ring-write queue in each bank slice lets a ring write wait while a
-       read uses its SRAM; it is forced only when the queue is nearly full.
+     - A three-entry ring-write queue in each bank slice lets a ring write wait while a
+       read uses its SRAM; it is forced only when the queue is full.
      - run test=bank_conflict; FIGURE mac_rate_pct in test=workload
 
 2 Budget Notes

@@ -155,8 +155,10 @@ Beats of antennas that are not enabled are discarded.
 ---------
 
 RING_CFG[a] gives antenna a's ring as a first buffer id, a length of 1 to 8 buffers and
-a consumer count. The ring holds buffers first, first + 1, and so on, modulo 64. The
-position in the ring is reset to 0 when the antenna's enable is applied.
+a consumer count. The ring holds buffers first, first + 1, and so on, modulo 64. The position in the ring is reset to 0 when the antenna's enable changes from 0 to 1 at
+a boundary. The first id and the consumer count are taken at each segment boundary, and
+the length when the position advances, so RING_CFG of an enabled antenna can be changed
+for its next segment.
 
 At each segment boundary with at least one antenna enabled the writer checks the buffer
 at the ring position of every enabled antenna. If all of them are free, each starts a
@@ -167,8 +169,8 @@ DROP_COUNT increments, and every beat of the segment is discarded. SEGMENT_COUNT
 increments at every segment boundary with an antenna enabled, dropped or not, and its
 value at the boundary is the segment number.
 
-After the last beat of a written segment, each of its buffers completes once all of its
-writes have reached the SRAM. It goes to the completion queue (section 6.4) with the
+After the last beat of a written segment, each of its buffers completes once every ring
+write issued up to that beat has reached the SRAM. It goes to the completion queue (section 6.4) with the
 consumer count that RING_CFG held at the segment boundary. ingress_tready is high except
 in core reset, because full-rate ingress leaves the writer no spare cycle to catch up.
 
@@ -234,15 +236,16 @@ in DESC_ERROR and its discard count increments. Table 5.3 lists the checks.
 ====  ===============================================================================
 Bit   Check that fails
 ====  ===============================================================================
-0     input count does not fit the kernel (mac 1, combine 2 to 4, egress 1, coef_load 0)
+0     inputs_m1 does not fit the kernel (mac 0, combine 1 to 3, egress 0, coef_load 0)
 1     two inputs name the same buffer id
 2     the output names the same buffer id as an input (mac, combine)
 3     consumer count is 0 (mac, combine)
-4     target above 8, or above 7 for coef_load
+4     target above 8 (any kernel), or above 7 for coef_load
 ====  ===============================================================================
 
-A descriptor that passes these checks but names a stale generation (section 6.2) is
-discarded too, and sets SCHED_ERROR.STALE.
+Checks 1 and 2 compare the inputs that inputs_m1 names, even when check 0 fails. A
+descriptor that passes these checks but names a stale generation (section 6.2) is
+discarded too, sets SCHED_ERROR.STALE and counts in the discard count of DESC_ERROR.
 
 6 Scheduling
 ============
@@ -300,9 +303,9 @@ Every unit and the egress reader have two queue slots. A task is done when its l
 output word has reached the SRAM (mac, combine) or its last word has left on the egress
 port (egress). Then each of its inputs has its reference count decremented, and the
 output goes to the completion queue. A decrement at zero sets SCHED_ERROR.UNDERFLOW
-and leaves the count at zero. The completion queue takes done outputs and the ring
-writer's completed buffers, and sends one to the completion bus per cycle in the order
-received.
+and leaves the count at zero. The completion queue holds 16 entries. It takes done outputs and the ring writer's
+completed buffers, and sends one to the completion bus per cycle in the order received.
+done_ready is low while the queue could not take a unit's done.
 
 6.5 Ordering outcomes
 ---------------------
@@ -344,13 +347,13 @@ with the old ones. A coef_load reports no completion.
 --------------
 
 Each lane multiplies a complex sample (xi, xq) by a complex coefficient (ci, cq), all
-signed 16-bit, and adds the product to its 40-bit accumulators:
+signed 16-bit, and adds the product to its 40-bit accumulators::
 
     acc_i = acc_i + xi * ci - xq * cq
     acc_q = acc_q + xi * cq + xq * ci
 
 Accumulators start at zero for each output and wrap modulo 2^40. An output is rounded
-and saturated from each accumulator a, with shift s from 0 to 31:
+and saturated from each accumulator a, with shift s from 0 to 31::
 
     r = (a + (s > 0 ? 2^(s-1) : 0)) >>> s      (41-bit signed arithmetic)
     y = min(max(r, -32768), 32767)
@@ -360,7 +363,7 @@ The output word holds lane 0's (y_i, y_q) in bits 31:0 and lane 1's in bits 63:3
 7.2 mac
 -------
 
-For output k from 0 to count_m1, with L = inner_count_m1 + 1 products:
+For output k from 0 to count_m1, with L = inner_count_m1 + 1 products::
 
     input word   (base + k * outer_stride + j * inner_stride) mod 128 of in0, j = 0 .. L-1
     coefficient  (coef_base + c_j) mod 256, with c_0 = 0 and
@@ -395,7 +398,9 @@ high and egress_tready is low.
 
 Registers are 32 bits wide at word addresses. Table 8.1 lists them. RO is read-only,
 RW read-write, W1C sticky with write-one-to-clear, and WC a counter that any write
-clears. Reserved bits read 0.
+clears. Reserved bits read 0, writes to RO registers are ignored, counters wrap, and an
+event in the cycle of a clearing write keeps its bit set. Values in parentheses are the
+reset values.
 
 =========  ================  ======  =========  =========================================
 Address    Register          Access  Domain     Fields
@@ -417,14 +422,15 @@ Address    Register          Access  Domain     Fields
                                                 any write)
 0x118      TABLE_STATUS      RO      core       5:0 valid entries
 0x140+4a   RING_CFG[a]       RW      core       5:0 first id; 8:6 length minus one;
-                                                15:12 consumers (0 is stored as 1)
-0x180+4u   UNIT_BUSY[u]      WC      core       cycles with a task of unit u dispatched
-                                                and not done
+                                                15:12 consumers (1; 0 is stored as 1)
+0x180+4u   UNIT_BUSY[u]      WC      core       cycles from the dispatch of a task of
+                                                unit u until its done is taken
 0x1A0+4u   UNIT_MACS[u]      WC      core       complex multiply-accumulates dispatched
                                                 to unit u
 0x200+4b   BUFFER_STATE[b]   RO      core       1:0 state (0 free, 1 filling, 2 complete);
                                                 8:2 generation; 12:9 reference count;
-                                                31:16 segment number, low 16 bits
+                                                31:16 segment number of its last ring
+                                                fill, low 16 bits (0 before any)
 =========  ================  ======  =========  =========================================
 
 The workload figure mac_rate_pct of a unit is 100 x UNIT_MACS / (UNIT_BUSY x 2).
@@ -436,7 +442,11 @@ The bridge answers APB-domain registers with no wait state. A core or reference
 register is reached through a request and acknowledge handshake across the domains, so
 apb_pready stays low for several cycles of both clocks. A core register access while
 the core domain is in reset, or an access to an address that Table 8.1 does not list,
-ends with apb_pslverr = 1, reads 0 and has no effect. PLL_CTRL drives the PLL's setting
+ends with apb_pslverr = 1, reads 0 and has no effect. The APB domain sees the end of a
+core reset up to five APB cycles after the core domain leaves it, and PLL_STATUS.CORE_RESET
+falls then. A core register access that is in flight when the core domain enters reset
+ends with apb_pslverr = 1 and is never carried out. A write cut by apb_rst_n may or may
+not reach its register. A PLL_CTRL access needs ref_clk running. PLL_CTRL drives the PLL's setting
 pins from the reference domain, where the PLL samples them.
 
 9 Streaming Unit Boundary
@@ -518,12 +528,14 @@ Each bank has a slice of the read and write crossbars in the top. Each cycle it 
 at most one read and one write, on different SRAMs. Read requesters are the eight units
 and the egress reader, write requesters the eight units and the ring-buffer writer.
 
-The ring writer's writes enter a four-entry queue in the bank slice, which always has
-room. Each cycle the slice chooses:
+The ring writer's writes enter a three-entry queue in the bank slice. A full queue
+always writes its head in that cycle, so the queue always has room for the next ring
+write. Each cycle the slice chooses:
 
-1. The write: the queue head if the queue holds three or more entries (forced); else a
-   unit write that has waited two cycles or more; else the queue head; else a unit
-   write. Unit writes are chosen round-robin.
+1. The write: the queue head if the queue is full (forced); else a unit write that has
+   waited two cycles or more; else the queue head; else a unit write. Unit writes are
+   chosen round-robin, and a unit write has waited two cycles from the third cycle in
+   which it is presented.
 2. The read, round-robin among the requesters. It waits if its SRAM is that of a forced
    queue write or of a unit write that has waited two cycles.
 3. A write that is not forced, and has not waited two cycles, waits if its SRAM is that
