@@ -340,6 +340,27 @@ modulo 256. A later task for that unit is inserted only after the payload, so it
 the new coefficients, and every earlier task that could run on that unit has finished
 with the old ones. A coef_load reports no completion.
 
+6.7 Host rules
+--------------
+
+The scheduler is free of deadlock and binds every consumer to the fill that it names
+as long as the host keeps four rules, which the model checks of the scheduler protocol
+showed to be needed:
+
+- A fill is named as an input only in or after the descriptor of its producer.
+- A fill gets exactly as many consumers as its consumer count.
+- The descriptors that name one buffer are submitted in the order of its generations.
+- Every consumer of a ring segment, for every antenna, is submitted before any
+  consumer of the next segment.
+
+A host that breaks them can hang the table, since a later producer, a coef_load or a
+full table can wait on an entry that only a later descriptor would release. The sticky
+errors of section 6.4 detect an extra consumer or a stale generation, but do not
+protect the data of a buffer that a host has let be reused. Ring buffers are never
+named as task outputs. A dropped segment does not advance a generation, so consumers
+queued for a ring buffer take the next segment that fills it, and the segment number
+in BUFFER_STATE tells which.
+
 7 Kernels
 =========
 
