@@ -1,0 +1,56 @@
+# ============================================================================
+# Makefile  Build, layout and sign-off of the baseband accelerator tile
+# ============================================================================
+
+SHELL       := /bin/bash
+ROOT        := $(CURDIR)
+BUILD       := build
+LEVELS      := stream_unit bba_tile
+THREADS     ?= 4
+
+.PHONY: all test ci model signoff signoff-stream_unit signoff-bba_tile \
+        early-stream_unit early-bba_tile check-floorplan views clean
+
+all: place-bba_tile
+
+# ----------------------------------------------------------------------------
+# Tool and stage includes
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include flow/flow.mk
+include formal/model.mk
+
+# ----------------------------------------------------------------------------
+# Function checks
+# ----------------------------------------------------------------------------
+
+test:
+	signoff run signoff/bba_tile.toml --only lock,design,bench --out $(BUILD)/signoff/test
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: test place-stream_unit equiv-stream_unit early-stream_unit early-bba_tile check-floorplan
+
+early-stream_unit: place-stream_unit
+	signoff run signoff/stream_unit.toml --early $(BUILD)/stream_unit/3_place.def --out $(BUILD)/signoff/early-stream_unit
+
+early-bba_tile: synth-bba_tile
+	signoff run signoff/bba_tile.toml --early $(BUILD)/bba_tile/synth/synth.v --out $(BUILD)/signoff/early-bba_tile
+
+# ----------------------------------------------------------------------------
+# Sign-off, one level at a time
+# ----------------------------------------------------------------------------
+
+signoff: signoff-stream_unit signoff-bba_tile
+
+signoff-stream_unit: route-stream_unit
+	signoff run signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit
+
+signoff-bba_tile: signoff-stream_unit route-bba_tile
+	signoff run signoff/bba_tile.toml --out $(BUILD)/signoff/bba_tile
+
+clean:
+	rm -rf $(BUILD)/*

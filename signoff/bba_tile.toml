@@ -1,0 +1,50 @@
+# ============================================================================
+# bba_tile.toml  Sign-off configuration of the tile top level
+# ============================================================================
+
+include = "signoff/bba_tile.limits.toml"
+design  = "designs/bba_tile.json"
+patience = 4
+
+[files]
+synth = "build/bba_tile/synth/synth.v"
+def   = "build/bba_tile/6_final.def"
+gds   = "build/bba_tile/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/bba_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bba_tile/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and blocks
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "bba_pll"
+lef   = "views/pll/bba_pll.lef"
+lib   = { slow = "views/pll/bba_pll_ss.lib", typical = "views/pll/bba_pll_tt.lib", fast = "views/pll/bba_pll_ff.lib" }
+model = ["views/pll/bba_pll_model.sv"]
+
+[[macro]]
+name = "stream_unit"
+lef  = "build/stream_unit/views/stream_unit.lef"
+gds  = "build/stream_unit/6_final.gds"
+lib  = { slow = "build/stream_unit/views/stream_unit_ss.lib", typical = "build/stream_unit/views/stream_unit_tt.lib", fast = "build/stream_unit/views/stream_unit_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
