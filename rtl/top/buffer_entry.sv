@@ -26,6 +26,8 @@ module buffer_entry (
   localparam logic [1:0] FILLING  = 2'd1;
   localparam logic [1:0] COMPLETE = 2'd2;
 
+  // The generation is held inverted, so the lookups take it from the flops'
+  // inverting outputs without inverters.
   logic [1:0] state_q;
   logic [6:0] generation_q;
   logic [3:0] count_q;
@@ -63,14 +65,14 @@ module buffer_entry (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= FREE;
-      generation_q <= 7'd0;
+      generation_q <= 7'h7F;
       count_q <= 4'd0;
       segment_valid_q <= 1'b0;
     end else begin
       state_q <= state_next;
       count_q <= count_next;
       if (fill_hit) begin
-        generation_q <= generation_q + 7'd1;
+        generation_q <= generation_q - 7'd1;
       end
       if (ring_hit) begin
         segment_valid_q <= 1'b1;
@@ -87,7 +89,7 @@ module buffer_entry (
   end
 
   assign state = state_q;
-  assign generation = generation_q;
+  assign generation = ~generation_q;
   assign count = count_q;
   assign segment = segment_q;
   assign segment_valid = segment_valid_q;

@@ -123,6 +123,8 @@ module ring_writer (
   // Segment check, one cycle after the boundary beat
   // ==========================================================================
 
+  // r1_data_q holds the beat inverted, so each data stage takes the one
+  // before it from its flops' inverting outputs without inverters.
   logic        r1_valid_q;
   logic [63:0] r1_data_q;
   logic [3:0]  r1_user_q;
@@ -210,7 +212,7 @@ module ring_writer (
       segment_consumers_q <= ring_consumers;
       mask_q <= next_mask;
     end
-    r1_data_q <= in_data_q;
+    r1_data_q <= ~in_data_q;
     r1_user_q <= in_user_q;
     r1_frame_q <= beat_frame;
     r1_boundary_q <= boundary;
@@ -243,7 +245,7 @@ module ring_writer (
   always_ff @(posedge clk) begin
     write_bank_q <= write_id[5:3];
     write_addr_q <= {write_id[2:0], r1_frame_q};
-    write_data_q <= r1_data_q;
+    write_data_q <= ~r1_data_q;
   end
 
   assign ring_wr_valid = rst_n && write_q;

@@ -173,22 +173,24 @@ module sched_dispatch (
     end
   end
 
+  // The task word is held inverted. The table and the loader then feed it
+  // from their flops' inverting outputs, and the ports need no inverters.
   always_ff @(posedge clk) begin
     if (word_taken) begin
-      register_data_q <= word;
+      register_data_q <= ~word;
     end
     if (payload_load) begin
-      register_data_q <= {65'd0, payload};
+      register_data_q <= ~{65'd0, payload};
     end
     if (unit_dispatch) begin
-      register_data_q <= {chosen_slot, dispatch_descriptor};
+      register_data_q <= ~{chosen_slot, dispatch_descriptor};
     end
   end
 
   always_comb begin
     for (int u = 0; u < 8; u++) begin
       task_valid[u] = rst_n && register_valid_q[u];
-      task_data[u] = register_data_q;
+      task_data[u] = ~register_data_q;
     end
   end
 

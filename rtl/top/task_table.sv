@@ -93,11 +93,14 @@ module task_table (
     );
   end
 
+  // Ages follow every write, also of a descriptor that is then discarded.
+  // That entry stays free and is made youngest again when it is filled, and
+  // the age update keeps off the late result of the insertion checks.
   task_age #(
     .ENTRIES (ENTRIES)
   ) u_age (
     .clk     (clk),
-    .insert  (inserted ? allocation_q : '0),
+    .insert  (write_enable),
     .request (eligible),
     .grant   (grant)
   );

@@ -91,7 +91,7 @@ module xbar_read_bank (
   end
 
   always_ff @(posedge clk) begin
-    rd_addr_q <= pick_addr;
+    rd_addr_q <= ~pick_addr;
     tag2_master_q <= pick_master;
     tag3_master_q <= tag2_master_q;
     tag4_master_q <= tag3_master_q;
@@ -105,7 +105,8 @@ module xbar_read_bank (
   end
 
   assign bank_rd_valid = rd_valid_q & rst_n;
-  assign bank_rd_addr = rd_addr_q;
+  // the address is held inverted, so the port needs no inverters
+  assign bank_rd_addr = ~rd_addr_q;
   assign rsp_valid = rsp_valid_q & {9{rst_n}};
   assign rsp_data = rsp_data_q;
 

@@ -138,13 +138,15 @@ module xbar_read_master (
     end
   end
 
+  // Held inverted, so the flops' inverting outputs drive the port without
+  // inverters and the bank select folds into OR-AND cells.
   always_ff @(posedge clk) begin
-    rsp_data_q <= rsp_data_next;
+    rsp_data_q <= ~rsp_data_next;
   end
 
   assign req_ready = ready_q & rst_n;
   assign rsp_valid = rsp_valid_q & rst_n;
-  assign rsp_data = rsp_data_q;
+  assign rsp_data = ~rsp_data_q;
 
   // ---------------------------------------------------------------------------
   // Assertions

@@ -39,16 +39,18 @@ module xbar_ring_master (
     end
   end
 
+  // Held inverted, so that this stage and the bank queues take their data
+  // from inverting flop outputs without inverters.
   always_ff @(posedge clk) begin
     if (ring_wr_valid) begin
-      addr_q <= ring_wr_addr;
-      data_q <= ring_wr_data;
+      addr_q <= ~ring_wr_addr;
+      data_q <= ~ring_wr_data;
     end
   end
 
   assign bank_request = request_q;
-  assign bank_addr = addr_q;
-  assign bank_data = data_q;
+  assign bank_addr = ~addr_q;
+  assign bank_data = ~data_q;
 
   // acknowledge, one bit per bank
   always_ff @(posedge clk) begin

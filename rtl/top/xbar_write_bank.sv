@@ -32,9 +32,12 @@ module xbar_write_bank (
   localparam int DEPTH = 3;
 
   logic [DEPTH-1:0]        occupied_q;
+  logic [DEPTH-1:0]        write_at_q;
+  logic [DEPTH-1:0]        read_at_q;
   logic [DEPTH-1:0][9:0]   queue_addr_q;
   logic [DEPTH-1:0][63:0]  queue_data_q;
-  logic [DEPTH:0]          load_at;
+  logic [9:0]              head_addr;
+  logic [63:0]             head_data;
   logic                    queue_push;
   logic                    queue_pop;
   logic                    queue_ready;
@@ -80,41 +83,47 @@ module xbar_write_bank (
   assign queue_ready = occupied_q[0];
   assign forced = occupied_q[DEPTH-1];
 
+  // Entries stay in place and one-hot pointers rotate over them, so an entry
+  // is written only on its own enable and the head is a three-way AND-OR.
   always_comb begin
-    head_sram = '0;
-    head_sram[queue_addr_q[0][1:0]] = 1'b1;
+    head_addr = '0;
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_addr = head_addr | (queue_addr_q[i] & {10{read_at_q[i]}});
+      head_data = head_data | (queue_data_q[i] & {64{read_at_q[i]}});
+    end
   end
 
-  // first free entry, taken one lower when the head leaves in the same cycle
   always_comb begin
-    load_at[0] = queue_push & ~occupied_q[0];
-    for (int i = 1; i < DEPTH; i++) begin
-      load_at[i] = queue_push & occupied_q[i-1] & ~occupied_q[i];
-    end
-    load_at[DEPTH] = queue_push & occupied_q[DEPTH-1];
+    head_sram = '0;
+    head_sram[head_addr[1:0]] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupied_q <= '0;
-    end else if (queue_push & ~queue_pop) begin
-      occupied_q <= {occupied_q[DEPTH-2:0], 1'b1};
-    end else if (queue_pop & ~queue_push) begin
-      occupied_q <= {1'b0, occupied_q[DEPTH-1:1]};
+      write_at_q <= DEPTH'(1);
+      read_at_q <= DEPTH'(1);
+    end else begin
+      if (queue_push & ~queue_pop) begin
+        occupied_q <= {occupied_q[DEPTH-2:0], 1'b1};
+      end else if (queue_pop & ~queue_push) begin
+        occupied_q <= {1'b0, occupied_q[DEPTH-1:1]};
+      end
+      if (queue_push) begin
+        write_at_q <= {write_at_q[DEPTH-2:0], write_at_q[DEPTH-1]};
+      end
+      if (queue_pop) begin
+        read_at_q <= {read_at_q[DEPTH-2:0], read_at_q[DEPTH-1]};
+      end
     end
   end
 
+  // A push into a full queue meets the forced pop of the same entry, which
+  // reads the old word at the same edge.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (queue_pop) begin
-        if (load_at[i+1]) begin
-          queue_addr_q[i] <= ring_addr;
-          queue_data_q[i] <= ring_data;
-        end else if (i < DEPTH - 1) begin
-          queue_addr_q[i] <= queue_addr_q[i+1];
-          queue_data_q[i] <= queue_data_q[i+1];
-        end
-      end else if (load_at[i]) begin
+      if (queue_push && write_at_q[i]) begin
         queue_addr_q[i] <= ring_addr;
         queue_data_q[i] <= ring_data;
       end
@@ -210,9 +219,11 @@ module xbar_write_bank (
     end
   end
 
+  // The granted write is held inverted, so the port needs no inverters and
+  // the queue and unit words reach it from inverting flop outputs.
   always_ff @(posedge clk) begin
-    wr_addr_q <= take_queue ? queue_addr_q[0] : unit_addr;
-    wr_data_q <= take_queue ? queue_data_q[0] : unit_data;
+    wr_addr_q <= ~(take_queue ? head_addr : unit_addr);
+    wr_data_q <= ~(take_queue ? head_data : unit_data);
     tag2_master_q <= unit_master;
     tag2_slot_q <= unit_slot;
     tag3_master_q <= tag2_master_q;
@@ -220,8 +231,8 @@ module xbar_write_bank (
   end
 
   assign bank_wr_valid = wr_valid_q & rst_n;
-  assign bank_wr_addr = wr_addr_q;
-  assign bank_wr_data = wr_data_q;
+  assign bank_wr_addr = ~wr_addr_q;
+  assign bank_wr_data = ~wr_data_q;
   assign ack = ack_q & {16{rst_n}};
   assign ring_ack = ring_ack_q & rst_n;
 
@@ -230,6 +241,8 @@ module xbar_write_bank (
   // ---------------------------------------------------------------------------
 
   assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && occupied_q[DEPTH-1] && !queue_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot(write_at_q) && $onehot(read_at_q));
+  assert property (@(posedge clk) disable iff (!rst_n) (write_at_q == read_at_q) == (occupied_q == '0 || forced));
   assert property (@(posedge clk) disable iff (!rst_n) forced |-> grant_queue);
   assert property (@(posedge clk) disable iff (!rst_n) !(grant_queue && grant_unit));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
