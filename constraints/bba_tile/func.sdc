@@ -125,9 +125,6 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # lock is asynchronous and enters through synchronizers and the core reset
 # synchronizer, so it is bounded to one core_clk period.
 set_max_delay $core_period -ignore_clock_latency -from [get_pins u_pll/lock]
-# lock has no arc in the PLL's views. A zero input delay on the pin makes it
-# a start point, so the bound above applies to it.
-set_input_delay 0 -clock core_clk [get_pins u_pll/lock]
 # lock: asynchronous, no hold or removal check
 set_false_path -hold -through [get_pins u_pll/lock]
 

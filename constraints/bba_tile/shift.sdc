@@ -74,13 +74,9 @@ set_max_delay $test_period -ignore_clock_latency -from [get_ports apb_rst_n]
 # apb_rst_n: asynchronous, no removal check
 set_false_path -hold -from [get_ports apb_rst_n]
 
-# lock is asynchronous and enters through the PLL status synchronizer.
+# lock is asynchronous and enters through the PLL status synchronizer. It
+# has no clock here, so it has no hold check to cut.
 set_max_delay $test_period -ignore_clock_latency -from [get_pins u_pll/lock]
-# lock has no arc in the PLL's views. A zero input delay on the pin makes it
-# a start point, so the bound above applies to it.
-set_input_delay 0 -clock test_clk [get_pins u_pll/lock]
-# lock: asynchronous, no hold check
-set_false_path -hold -through [get_pins u_pll/lock]
 
 # ----------------------------------------------------------------------------
 # Port drivers

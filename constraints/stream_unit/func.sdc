@@ -11,6 +11,14 @@ if {![file exists $views]} {
 source $views
 
 # ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Functional mode: the clock gates follow their enables and no chain shifts
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan flops load their functional data
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
 # Port drivers
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -18,10 +18,9 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------
-# Functional mode: the clock gates follow their enables and no chain shifts
-set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan flops load their functional data
-set_case_analysis 0 [get_ports scan_en]
+# test_mode and scan_en stay free here, so that the unit's timing views keep
+# the scan arcs that the top times in shift mode. The functional mode holds
+# them in func.sdc.
 
 # ----------------------------------------------------------------------------
 # On-chip variation
