@@ -1,5 +1,5 @@
 .. ============================================================================
-.. floorplan.rst  Outlines, macros, pins and power grids of both levels
+.. floorplan.rst  Outlines, macros, pins, power grids and scan of both levels
 .. ============================================================================
 
 ==========================================
@@ -11,15 +11,15 @@ Baseband Accelerator Tile: Floorplan
 
 The floorplan follows the data flow of the tile. Every unit talks to the top only
 through its crossbar slice, so the units stand in two rows of four with their port edges
-facing a strip between the rows, where each slice sits in front of its unit. The south
-row is mirrored about the x axis. The scheduler, the ingress path and the APB registers
-meet the outside on the west and north edges, so they share a west column with the PLL,
+facing a strip between the rows, where the top's logic sits. The south row is mirrored
+about the x axis. The scheduler, the ingress path and the APB registers meet the outside
+on the west and north edges, so the west column beside the rows holds them and the PLL,
 which sits in the southwest corner. Inside a unit the SRAMs form one row along the edge
 far from the ports, and the logic lies between them and the port edge.
 
 All sizes below are in microns. The flow scripts in flow/stream_unit and flow/bba_tile
 compute them from the synthesized netlists, so they move with the netlists. The figures
-given here come from the runs of section 5.
+given here come from the run of section 6.
 
 2 Streaming Unit
 ================
@@ -32,12 +32,10 @@ in, taps (1% of the cell area) and SRAMs::
 
     core area  = (cell area + 5 x 16.72 x 42) / 0.54
 
-The tile is 2:1 when each unit is 16.5 taller than wide, because the die is
-60 + 4 W + 3 x 12 + 12 + 2.16 wide and 2 H + 20 + 2.16 high. The core width is the
-larger of the width that gives this shape and the width that the SRAM row needs::
+The core is square unless the SRAM row needs more width. The top's strip makes up the
+tile's 2:1 outline (section 3.1), so the unit needs no shape of its own::
 
-    aspect width = (sqrt(16.5^2 + 4 x core area) - 16.5) / 2
-    row width    = 5 x 16.72 + 2.5 x 10 = 108.6
+    core width = max(sqrt(core area), 5 x 16.72 + 2.5 x 10) = max(sqrt(core area), 108.6)
 
 The width is snapped to whole sites (0.054) and the height to an even number of rows
 (0.27), so that both edges of the core end on rails of one net. A margin of 1.08 surrounds the
@@ -50,21 +48,20 @@ core. Table 1 gives the present outline.
    * - Figure
      - Value
    * - Cell area after scan, with taps
-     - 2,466 um2
+     - 2,455 um2
    * - SRAM area
      - 3,511 um2
    * - Core area for 54%
-     - 11,069 um2
-   * - Aspect width, row width
-     - 97.3, 108.6
+     - 11,048 um2
+   * - Square width, row width
+     - 105.1, 108.6
    * - Core
      - 108.648 x 102.060
    * - Die
      - 110.808 x 104.220
 
 The SRAM row sets the width of the present netlist, which has about half of the
-planned 26,000 cells, so the unit is 6.6 wider than high instead of 16.5 higher than
-wide. A unit of the planned size is shaped by the aspect rule.
+planned 26,000 cells. A unit of the planned size is square, about 125 wide.
 
 2.2 SRAM row
 ------------
@@ -146,18 +143,24 @@ from M8. Table 3 gives the grid.
      - 2.7
      - M2 rails, SRAM M4 supply bars
 
-2.5 Placement
--------------
+2.5 Placement and scan
+----------------------
 
 Taps stand every 25 along each row, endcaps at both row ends. The plain flops are
 replaced by their scan twins after the floorplan (DFFHQN by SDFH, with an output
-inverter for a Q-output flop) and SE goes to scan_en. After a first timing-driven global
-placement at a target density of 0.55 the flops are stitched into four chains, one per
-scan_in port, in vertical bands of equal flop count. Each band is ordered in a
-serpentine that ends at the port edge, because the last flop also drives its scan_out
-port in functional mode. SDFH has only a QN output, so each chain inverts at every
-flop. Repair then runs with scan_en and test_mode free of their case analysis, so that
-the scan enable tree and the shift paths are buffered too.
+inverter for a Q-output flop) and SE goes to scan_en. Synthesis ties the test enable
+of the clock gates that it infers (ICGx2) low. The floorplan joins each of them to the
+net that drives the test enable of the RTL's own gates (scan_en or test_mode), so that
+every register is clocked while the chains shift.
+
+After a first timing-driven global placement at a target density of 0.55 the flops
+are stitched into four chains, one per scan_in port, in vertical bands of equal flop
+count. Each band is split into two halves side by side. A chain leaves the port edge
+near its scan_in pin through one half and comes back through the other, each half in a
+serpentine of 10 high stripes, and ends near its scan_out pin, because the last flop
+also drives that port in functional mode. SDFH has only a QN output, so each chain
+inverts at every flop. Repair then runs with scan_en and test_mode free of their case
+analysis, so that the scan enable tree and the shift paths are buffered too.
 
 3 Top Level
 ===========
@@ -165,14 +168,16 @@ the scan enable tree and the shift paths are buffered too.
 3.1 Outline
 -----------
 
-The top's die follows from the unit's outline, read from the unit's LEF abstract::
+The width of the die follows from the unit's outline, read from the unit's LEF
+abstract, and the strip between the rows takes the height that makes the die 2:1::
 
-    core width  = 60 + 4 x unit width + 3 x 12 + 12
-    core height = 2 x unit height + 20
+    die width   = 60 + 4 x unit width + 3 x 12 + 12 + 2 x 1.08
+    strip       = die width / 2 - 2 x unit height - 2 x 1.08
+    die height  = 2 x unit height + strip + 2 x 1.08
 
-Channels between units are snapped down to whole sites (11.988) and the strip to whole
-rows (19.980). The 12 east of the units carry the egress reader and the egress pins.
-Table 4 gives the present outline.
+Channels between units are snapped down to whole sites (11.988) and the strip down to
+an even number of rows. The 12 east of the units carry the egress reader and the egress
+pins. Table 4 gives the present outline.
 
 .. list-table:: Table 4. Top outline
    :header-rows: 1
@@ -185,20 +190,32 @@ Table 4 gives the present outline.
    * - Channel between units
      - 11.988
    * - Strip
-     - 19.980
+     - 65.880 (244 rows)
    * - Die
-     - 553.392 x 230.580
+     - 553.392 x 276.480
    * - Aspect
-     - 2.40:1
+     - 2.00:1
+   * - Rows free for the top's own cells
+     - 53,493 um2
+   * - Top's own cells after scan, with taps
+     - 11,227 um2 (21% of the rows)
 
-The die misses the 2:1 target while the unit is shaped by its SRAM row (section 2.1).
+The plan sized the strip at 20 for 18,000 top cells. The present top has about three
+times as many (58,000 after synthesis), and with a 20 strip the die was 2.40:1 and the
+trial global route found 18% of the die over what detailed routing can fill, along the
+unit pin edges in the strip. Each unit edge brings 459 pins into the strip, and the
+crossbars fan out across all eight. The taller strip adds some 22,500 um2 of rows where
+those wires meet, and its height comes from the outline rather than from the area
+alone. The west column keeps its 60, since its north and west edges carry the
+descriptor, APB, ingress and reference pins and its south end the PLL keep-out.
 
 3.2 Units and PLL
 -----------------
 
 The flow takes the unit number from each stream_unit instance name. Units 0 to 3 stand
 west to east in the north row in R0, units 4 to 7 below them in MX, so that every port
-edge faces the strip. Each unit's x position is 61.08 + n x (unit width + 11.988).
+edge faces the strip. Each unit's x position is 61.08 + n x (unit width + 11.988). The
+south row stands at y = 1.08 and the north row at 1.08 + unit height + strip.
 
 The PLL (bba_pll, 40 x 40) stands in R0 in the southwest corner of the core, its pins
 facing north and east into the column. A hard placement blockage covers it and 10 round
@@ -212,13 +229,14 @@ still put repeaters there.
 
 The plan puts each unit's slice of the two crossbars in the strip in front of the unit.
 In the present RTL a master's ready and the bank arbiters of all eight slices depend on
-each other within one cycle, so the slices are not fenced, and the placer packs the
-write crossbar along the west half of the strip and the read crossbar in the 12 east of
-the units. A placement with each unit's bank slices and masters fenced in front of it
-missed by 2.9 ns, from u_xbar_wr master 0 through the bank arbiters to u_xbar_rd master
-0, with 410,000 gcell edges over capacity. In the west column the task table, the
-descriptor loader and the APB registers are placed at its north end, and the ring writer
-above the PLL, as the plan has them.
+each other within one cycle, so the slices are not fenced and the placer packs the
+top's logic where it is best connected. With the taller strip it puts nearly all of it
+in the strip, from the column's edge to about x = 420, and leaves the north end of the
+column and the east end of the strip almost empty (runs/bba_tile_place.png). The task
+table and the allocator stand in the west third of the strip, the write crossbar in the
+middle and the read crossbar east of it. The APB registers stay in the column at about
+y = 190, some 80 below their pins, and the descriptor loader stands in the strip, some
+200 (in x and y together) from the descriptor pins.
 
 3.4 Pins
 --------
@@ -287,7 +305,66 @@ and 25.08 take the two dedicated bumps and are the net's pins, and two M9 straps
 lie on the tracks of the mesh's VSS straps (x = 15.08 and 35.08) and are carried on to
 them, since the ground is shared. All four reach the PLL's M8 supply bars.
 
-4 Flow Checks
+4 Scan
+======
+
+4.1 Chains
+----------
+
+The top's flops are swapped for scan flops after the floorplan as in the unit, and
+every inferred clock gate's test enable is joined to scan_en, since the top has no
+clock gate of its own. In shift mode every domain is clocked by test_clk through its
+clock mux, so the chains mix the core, APB and reference domains without lockup latches.
+
+The netlist already strings each unit's four chains in series, from the unit's
+scan_in[0] to its scan_out[3]. After global placement the top's own flops are split into
+four vertical bands of equal flop count, one for each column of units, and each band
+into a north and a south half for the two units of that column. Each group is ordered in
+a serpentine of 10 high stripes that ends near the scan_in[0] pin of its unit. Table 7
+gives the eight chains.
+
+.. list-table:: Table 7. Top-level chains
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Chain
+     - Flops
+     - Path
+   * - scan_in[i] to scan_out[i], i = 0 to 7
+     - 2,151 or 2,152 of the top, then 4 x about 900 of unit i
+     - scan_in[i], the top's group for unit i, u_unit<i> scan_in[0] to scan_out[3],
+       scan_out[i]
+
+Each chain is therefore about 5,760 flops long, 58 us of shift at 100 MHz.
+
+4.2 Synchronizers
+-----------------
+
+A synchronizer's first stage must drive nothing but its second stage. Where both stages
+of a two-stage synchronizer (sync_bit, stage1 and stage2) are scan flops, the second is
+moved right behind the first on the chain, so the first stage's output goes only to its
+second stage and no chain ends on it. Six synchronizers are so paired at the top, and
+the unit has none.
+
+The reset synchronizers' flops reset asynchronously (DFFASRHQNx1), which has no scan
+twin, so they stay off the chains. Table 8 lists them.
+
+.. list-table:: Table 8. Flops off the chains
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Instance
+     - Domain
+   * - u_clock_reset.u_core_reset_sync.stage1, stage2
+     - core_clk
+   * - u_clock_reset.u_core_reset_apb_sync.stage1, stage2
+     - apb_clk
+   * - u_clock_reset.u_apb_reset_sync.stage1, stage2
+     - apb_clk
+   * - u_clock_reset.u_ref_reset_sync.stage1, stage2
+     - ref_clk
+
+5 Flow Checks
 =============
 
 The floorplan and placement stages stop on any of the following:
@@ -300,20 +377,36 @@ The floorplan and placement stages stop on any of the following:
 
 scripts/check_floorplan.py holds a placed DEF and the flow's settings to the targets:
 unit utilization 54% within 2 points, pins on their edges, SRAM orientation and pairing,
-channels of 12 at most, a strip of 18 to 22, a die of 1.8:1 to 2.2:1, the PLL corner,
-keep-out and routing blockage, routing layers up to M5 in the unit and M7 at the top,
-and scan chains that reach every scan flop. tests/cases/check_floorplan holds a unit
-that the check must fail.
+channels of 12 at most, a strip of 50 to 75, a die of 1.8:1 to 2.2:1, the PLL corner,
+keep-out and routing blockage, and routing layers up to M5 in the unit and M7 at the
+top. For scan it traces every chain from its scan_in port through buffers, and at the
+top through the unit's chains, and requires the following:
 
-5 Results at Placement
+* no plain flop, and no asynchronous-reset flop outside a reset synchronizer;
+* every scan flop on exactly one chain, each chain ending at the scan_out port of its
+  own index, and at the top passing the four chains of its own unit in order;
+* own flops per chain within 1% of each other;
+* no chain, nor the top's part of one, ending on a synchronizer's first stage;
+* every SE of a scan flop driven by scan_en through buffers;
+* every clock gate's SE forced high by scan_en, through buffers, inverters or gates
+  that one input decides.
+
+tests/cases/check_floorplan holds two units that the check must fail: one with a rotated
+SRAM and a pin off its edge, and one whose chains branch, miss a flop and end on a
+synchronizer's first stage, with a clock gate whose SE is tied low. ``make
+check-floorplan`` requires those items to fail before it checks the placed unit.
+
+6 Results at Placement
 ======================
 
-Table 7 gives the placed figures of the present netlists, with ideal clocks at SS,
-5% derates and 30 ps setup uncertainty, from ``make place-stream_unit views-stream_unit
-place-bba_tile``. They are estimates, since the SRAMs have only a typical view and the
-units are timed at the top by their placed views.
+Table 9 gives the placed figures of the present netlists, with ideal clocks at SS,
+scan flops and clock gates in, 5% derates and 30 ps setup uncertainty, from ``make
+place-stream_unit views-stream_unit place-bba_tile``. The top is timed with the unit's
+SS view written from its placement (the unit's ports, not its inside). The figures are
+estimates, since the SRAMs have only a typical view, and are read with scan_en and
+test_mode free.
 
-.. list-table:: Table 7. Placed results
+.. list-table:: Table 9. Placed results
    :header-rows: 1
    :widths: 34 22 22
 
@@ -321,51 +414,47 @@ units are timed at the top by their placed views.
      - stream_unit
      - bba_tile
    * - Cells, placed
-     - 14,529
-     - 94,889
+     - 14,478
+     - 70,990
    * - Utilization
-     - 55.2%
-     - 85% (units included)
+     - 55.1%
+     - 70% (units included), own cells 23% of the free rows
    * - Worst setup slack
-     - +23.2 ps
-     - +37.5 ps
+     - +20.0 ps
+     - +20.2 ps
    * - Total negative slack
      - 0
      - 0
    * - SLVT share of cells
-     - 8.9%
-     - 5.4%
+     - 9.6%
+     - 3.5%
    * - Trial global route, edges one track short after 30 rounds
+     - 3
      - 1
-     - 4
    * - Fullest gcell, share of die over what detailed routing can fill
      - 119%, 0.9%
-     - 137%, 18.1%
+     - 118%, 1.2%
+   * - Scan chains, flops
+     - 4 of 899 to 902
+     - 8 of 2,151 or 2,152, then a unit's four
    * - Run time and peak memory, floorplan
-     - 2.2 s, 0.30 GB
-     - 7.6 s, 0.57 GB
+     - 2.0 s, 0.30 GB
+     - 9.7 s, 0.50 GB
    * - Run time and peak memory, placement
-     - 13 s, 0.51 GB
-     - 105 s, 1.26 GB
+     - 11 s, 0.50 GB
+     - 48 s, 1.17 GB
 
-The committed top SDC leaves core_clk_out and the first stage of the lock synchronizer
-in the APB domain untimed, and the flow stops on them. The top figures come from a run
-in which a copy of that SDC gave core_clk_out an output delay and the PLL's lock pin an
-input delay on apb_clk.
+The unit's closest paths are in the MAC lanes, from a coefficient register through the
+partial products of the 16 x 16 multiply to the high half of a product
+(u_mac_pipe.coef2 to u_lane.high_ii, +20.0 ps, 26 cells), and its port paths, which
+have 150 ps from register to output pin and 200 ps from input pin to register. The
+top's closest paths run from the descriptor loader into the task table's occupancy
+count (u_sched.u_loader.descriptor_q to u_sched.u_table.occupancy_q, +20.2 ps, 28
+cells), and through the buffer allocator's search of its pending events
+(u_sched.u_alloc.pending_q to announce_busy_q, +27.5 ps, 26 cells, most of them a chain
+of OA331 gates). The flow gives the same placement each time it runs on the same inputs. Across the
+placements made while the scan order and the unit views changed, the worst slack ranged
+from +20 to +39 ps in the unit and from +20 to +32 ps at the top.
 
-The unit's closest paths are the complex multiply and accumulate of the MAC lanes
-(first4 to accumulator_q, +23 ps, and sample2 to low_iq, +25 ps) and its port paths,
-which have 150 ps from register to output pin and 200 ps from input pin to register.
-The top's closest paths run from the descriptor loader into the task table's occupancy
-count (+37.5 ps), through the busy counters of the core registers (+53 ps) and through
-the dispatch's MAC count (+56 ps). Over six placements of the top with small changes to
-its inputs, its worst slack ranged from -20.5 to +74.6 ps. In the worst of them the
-paths that missed were the scan ports, which the functional SDC times at 500 ps on
-core_clk while the test pins stand in the channel between u_unit5 and u_unit6, far
-from u_unit0 and u_unit4 (-20.5 ps), and the read crossbar's bank mask into a write
-master's ready register across the strip (u_xbar_rd bank 3 to u_xbar_wr master 0,
--16.8 ps, about 600 ps of logic and 300 ps of wire). The trial route is fullest along
-the unit pin edges in the strip.
-
-The top has 78,500 cells of its own, against the 18,000 that sized the strip and the
-column, and fills some 56% of their area. Its flops are not yet on scan chains.
+The trial route is fullest at single gcells along the unit pin edges. The pictures
+runs/stream_unit_place.png and runs/bba_tile_place.png show both levels after this run.

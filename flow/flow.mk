@@ -95,7 +95,10 @@ TOP_LIBS     := $(UNIT_VIEWS)/stream_unit_ss.lib $(PLL_LIB)
 TOP_ENV       = BUILD_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
                 MACRO_LEFS="$(TOP_LEFS)" MACRO_LIBS="$(TOP_LIBS)"
 
-TOP_SETUP := $(FLOW_LIB) flow/bba_tile/setup.tcl $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS)
+# the unit's TT and FF views are not read here, but are built with the SS
+# view, so that sign-off never meets views of two different layouts
+TOP_SETUP := $(FLOW_LIB) flow/bba_tile/setup.tcl $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS) \
+             $(UNIT_VIEWS)/stream_unit_tt.lib $(UNIT_VIEWS)/stream_unit_ff.lib
 
 $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def &: \
     $(call stamps,$(TOP_SETUP) flow/bba_tile/floorplan.tcl flow/bba_tile/pdn.tcl $(TOP_NETLIST))
@@ -112,11 +115,15 @@ place-bba_tile: $(TOP_DIR)/3_place.odb
 # Pictures and floorplan checks
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.def
-	$(PYTHON) scripts/layout_picture.py $< $@ $(if $(filter bba_tile,$*),$(addprefix --lef ,$(TOP_LEFS)))
+# README-sized pictures of the placed levels, kept in runs/
+runs/stream_unit_place.png: $(UNIT_DIR)/3_place.def
+	$(PYTHON) scripts/layout_picture.py $< $@ --width 700
 
-picture-stream_unit: $(UNIT_DIR)/3_place.png
-picture-bba_tile: $(TOP_DIR)/3_place.png
+runs/bba_tile_place.png: $(TOP_DIR)/3_place.def
+	$(PYTHON) scripts/layout_picture.py $< $@ --width 1200 $(addprefix --lef ,$(TOP_LEFS))
+
+picture-stream_unit: runs/stream_unit_place.png
+picture-bba_tile: runs/bba_tile_place.png
 
 check-floorplan-stream_unit: $(UNIT_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py stream_unit $<
@@ -124,8 +131,21 @@ check-floorplan-stream_unit: $(UNIT_DIR)/3_place.def
 check-floorplan-bba_tile: $(TOP_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py bba_tile $< $(addprefix --lef ,$(TOP_LEFS))
 
-# the check must fail on a unit with a rotated SRAM and a pin off its edge
+# The check must fail on a unit with a rotated SRAM and a pin off its edge,
+# and on one whose chains branch, miss a flop and end on a synchronizer's
+# first stage, with a clock gate that scan_en does not open
+CASES := tests/cases/check_floorplan
+
 check-floorplan-case:
-	! $(PYTHON) scripts/check_floorplan.py stream_unit tests/cases/check_floorplan/unit_rotated_sram.def
+	@mkdir -p $(BUILD)/check_floorplan
+	! $(PYTHON) scripts/check_floorplan.py stream_unit $(CASES)/unit_rotated_sram.def \
+	  > $(BUILD)/check_floorplan/unit_rotated_sram.txt
+	grep -E '^FAIL  macros:orientation' $(BUILD)/check_floorplan/unit_rotated_sram.txt
+	grep -E '^FAIL  pins:edge' $(BUILD)/check_floorplan/unit_rotated_sram.txt
+	! $(PYTHON) scripts/check_floorplan.py stream_unit $(CASES)/unit_broken_chains.def \
+	  > $(BUILD)/check_floorplan/unit_broken_chains.txt
+	grep -E '^FAIL  scan:chains' $(BUILD)/check_floorplan/unit_broken_chains.txt
+	grep -E '^FAIL  scan:synchronizers' $(BUILD)/check_floorplan/unit_broken_chains.txt
+	grep -E '^FAIL  scan:clock_gates' $(BUILD)/check_floorplan/unit_broken_chains.txt
 
 check-floorplan: check-floorplan-case check-floorplan-stream_unit

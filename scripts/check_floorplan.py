@@ -27,7 +27,7 @@ UNIT_UTILIZATION_TOLERANCE = 2.0
 UNIT_TOP_LAYER = 5
 TOP_TOP_LAYER = 7
 CHANNEL_MAX_UM = 12.0
-STRIP_UM = (18.0, 22.0)
+STRIP_UM = (50.0, 75.0)
 ASPECT = (1.8, 2.2)
 PLL_KEEPOUT_UM = 10.0
 SRAM_MASTER = "fakeram_256x64"
@@ -39,7 +39,17 @@ EDGE_SLACK_UM = 0.5
 UNIT_SRAM_ORIENTS = {"N", "FN"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 PLAIN_FLOP = re.compile(r"^DFF[HL]Q")
+ASYNC_FLOP = re.compile(r"^DFFASR")
+CLOCK_GATE = re.compile(r"^ICGx")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)\w*x")
+DECIDED_BY_ONE = [(r"^OR\d", 1, 1), (r"^NOR\d", 0, 1), (r"^AND\d", 0, 0), (r"^NAND\d", 1, 0)]
+SCAN_ENABLE = "scan_en"
+UNIT_CHAINS = 4
+
+# Synchronizer stages by instance name: the first stage of a two-stage
+# synchronizer, and both stages of a reset synchronizer
+SYNC_FIRST_STAGE = re.compile(r"_sync\.stage1\$")
+RESET_SYNC_STAGE = re.compile(r"reset\w*_sync\.stage[12]\$")
 
 
 class Report:
@@ -60,16 +70,23 @@ def read_lef_masters(paths):
     masters = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as stream:
             for line in stream:
                 words = line.split()
                 if words[:1] == ["MACRO"]:
                     name = words[1]
-                    masters[name] = {"size": (0.0, 0.0), "class": ""}
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
                 elif name and words[:1] == ["SIZE"]:
                     masters[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[:1] == ["CLASS"]:
+                elif name and words[:1] == ["CLASS"] and pin is None:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    masters[name]["outputs"].add(pin)
+                elif name and pin and words[:2] == ["END", pin]:
+                    pin = None
                 elif name and words[:2] == ["END", name]:
                     name = None
     return masters
@@ -157,6 +174,8 @@ class Design:
                 pin["place"] = (float(words[index + 2]) / self.units, float(words[index + 3]) / self.units)
             elif word == "USE":
                 pin["use"] = words[index + 1]
+            elif word == "DIRECTION":
+                pin["direction"] = words[index + 1]
         self.pins[pin["name"]] = pin
 
     def read_blockage(self, words):
@@ -265,102 +284,199 @@ def check_layers(report, design, setup_file, top_layer):
                 f"{len(signal_pins)} signal pins, on layers above M{top_layer}: {high or 'none'}")
 
 
-def check_scan(report, design):
-    flops = {name for name, component in design.components.items() if SCAN_FLOP.match(component["master"])}
-    plain = sorted(name for name, component in design.components.items()
-                   if PLAIN_FLOP.match(component["master"]))
+def port_index(name):
+    match = re.search(r"\[(\d+)\]$", name)
+    return int(match.group(1)) if match else 0
+
+
+class Netlist:
+    """Drivers and loads of the DEF's nets, by instance pin."""
+
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.net_of = {}
+        self.driver = {}
+        self.loads = {}
+        for net, terminals in design.nets.items():
+            for instance, pin in terminals:
+                self.net_of[(instance, pin)] = net
+                if self.drives(instance, pin):
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads.setdefault(net, []).append((instance, pin))
+
+    def master(self, instance):
+        return self.design.components[instance]["master"]
+
+    def drives(self, instance, pin):
+        if instance == "PIN":
+            return self.design.pins.get(pin, {}).get("direction") == "INPUT"
+        return pin in self.masters.get(self.master(instance), {}).get("outputs", ())
+
+    def forced(self, net, value, depth=0):
+        """Whether scan_en at 1 forces the net to the value, through buffers,
+        inverters and the gates that one input can decide."""
+        source = self.driver.get(net)
+        if source is None or depth > 32:
+            return False
+        instance, pin = source
+        if instance == "PIN":
+            return pin == SCAN_ENABLE and value == 1
+        master = self.master(instance)
+        inputs = [self.net_of.get((instance, name)) for name in ("A", "B", "C", "D", "E")]
+        inputs = [net for net in inputs if net]
+        if PASS_THROUGH.match(master):
+            level = 1 - value if master.startswith("INV") else value
+            return bool(inputs) and self.forced(inputs[0], level, depth + 1)
+        # a gate whose output one input decides: (output, deciding input)
+        for pattern, output, deciding in DECIDED_BY_ONE:
+            if re.match(pattern, master):
+                return value == output and any(self.forced(net, deciding, depth + 1) for net in inputs)
+        return False
+
+
+def next_stages(netlist, net, seen):
+    """Scan inputs, unit scan-in pins and scan-out ports reached from a net
+    through buffers and inverters."""
+    found = []
+    for instance, pin in netlist.loads.get(net, []):
+        if instance == "PIN":
+            if pin.startswith("scan_out"):
+                found.append(("PIN", pin))
+            continue
+        master = netlist.master(instance)
+        if SCAN_FLOP.match(master) and pin == "SI":
+            found.append((instance, "SI"))
+        elif master == UNIT_MASTER and pin.startswith("scan_in"):
+            found.append((instance, pin))
+        elif PASS_THROUGH.match(master) and pin == "A" and instance not in seen:
+            seen.add(instance)
+            output = netlist.net_of.get((instance, "Y"))
+            if output:
+                found.extend(next_stages(netlist, output, seen))
+    return found
+
+
+def trace_chain(netlist, port):
+    """Follows one chain from its scan-in port. Returns the flops, the unit
+    chains passed as (unit, index), the end and any fault."""
+    flops, segments, ends_before = [], [], []
+    net = netlist.net_of.get(("PIN", port))
+    seen = set()
+    while net is not None:
+        stages = next_stages(netlist, net, seen)
+        if len(stages) != 1:
+            return flops, segments, ends_before, None, f"{port} after {len(flops)} flops: {len(stages)} next stages"
+        instance, pin = stages[0]
+        if instance == "PIN":
+            ends_before.append(flops[-1] if flops else None)
+            return flops, segments, ends_before, pin, None
+        if netlist.master(instance) == UNIT_MASTER:
+            ends_before.append(flops[-1] if flops else None)
+            segments.append((instance, port_index(pin)))
+            net = netlist.net_of.get((instance, pin.replace("scan_in", "scan_out")))
+            continue
+        if instance in flops:
+            return flops, segments, ends_before, None, f"{port} loops back at {instance}"
+        flops.append(instance)
+        net = netlist.net_of.get((instance, "QN"))
+    return flops, segments, ends_before, None, f"{port} stops after {len(flops)} flops"
+
+
+def check_scan(report, design, masters, level):
+    components = design.components
+    flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+    plain = sorted(name for name, component in components.items() if PLAIN_FLOP.match(component["master"]))
     report.item(bool(flops) and not plain, "scan:flops",
-                f"{len(flops)} scan flops, {len(plain)} plain flops" +
-                (f" (first {plain[0]})" if plain else ""))
+                f"{len(flops)} scan flops, {len(plain)} plain flops" + (f" (first {plain[0]})" if plain else ""))
+    asynchronous = sorted(name for name, component in components.items()
+                          if ASYNC_FLOP.match(component["master"]))
+    strays = [name for name in asynchronous if not RESET_SYNC_STAGE.search(name)]
+    report.item(not strays, "scan:off_chain",
+                f"{len(asynchronous)} asynchronous-reset flops, all reset synchronizer stages" if not strays else
+                f"{len(strays)} asynchronous-reset flops outside the reset synchronizers, first {strays[0]}")
     if not flops:
         return
+    netlist = Netlist(design, masters)
 
-    loads_of = {net: terminals for net, terminals in design.nets.items()}
-    pin_nets = {(instance, pin): net for net, terminals in design.nets.items() for instance, pin in terminals}
-
-    def next_stage(net, seen):
-        """Scan inputs and scan-out ports reached from a net through buffers."""
-        found = []
-        for instance, pin in loads_of.get(net, []):
-            if instance == "PIN":
-                if pin.startswith("scan_out"):
-                    found.append(("PIN", pin))
-                continue
-            master = design.components[instance]["master"]
-            if SCAN_FLOP.match(master) and pin == "SI":
-                found.append((instance, "SI"))
-            elif PASS_THROUGH.match(master) and pin == "A" and instance not in seen:
-                seen.add(instance)
-                output = pin_nets.get((instance, "Y"))
-                if output:
-                    found.extend(next_stage(output, seen))
-        return found
-
-    scan_in = sorted((name for name in design.pins if re.fullmatch(r"scan_in(\[\d+\])?", name)),
-                     key=lambda name: int(re.sub(r"\D", "", name) or 0))
-    on_chain = set()
-    lengths = []
-    broken = []
+    # chains, from each scan-in port to the scan-out port of the same index
+    scan_in = sorted((name for name in design.pins if re.fullmatch(r"scan_in(\[\d+\])?", name)), key=port_index)
+    units = {}
+    for name, component in components.items():
+        if component["master"] == UNIT_MASTER:
+            match = re.search(r"(\d+)", name)
+            units[int(match.group(1)) if match else -1] = name
+    visits = {}
+    faults = []
+    counts = []
+    early_ends = []
     for port in scan_in:
-        net = pin_nets.get(("PIN", port))
-        length = 0
-        seen = set()
-        end = None
-        while net is not None:
-            stages = next_stage(net, seen)
-            if len(stages) != 1:
-                broken.append(f"{port} after {length} flops: {len(stages)} next stages")
-                break
-            instance, pin = stages[0]
-            if instance == "PIN":
-                end = pin
-                break
-            if instance in on_chain:
-                broken.append(f"{port} loops back at {instance}")
-                break
-            on_chain.add(instance)
-            length += 1
-            net = pin_nets.get((instance, "QN"))
-        lengths.append((port, end, length))
-    missing = flops - on_chain
-    expected_end = {port: port.replace("scan_in", "scan_out") for port in scan_in}
-    wrong_end = [f"{port} ends at {end}" for port, end, _ in lengths if end != expected_end[port]]
-    report.item(bool(scan_in) and not broken and not wrong_end and not missing, "scan:chains",
-                f"{len(scan_in)} chains of {', '.join(str(length) for _, _, length in lengths) or 'none'} flops, "
-                f"{len(missing)} flops on none" + "".join(f"; {fault}" for fault in (broken + wrong_end)[:3]))
-    # every scan enable is the scan_en port behind buffers, never a gate
-    outputs = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
-    driver = {}
-    for net, terminals in design.nets.items():
-        for instance, pin in terminals:
-            if (instance == "PIN" and pin == "scan_en") or (instance != "PIN" and pin in outputs):
-                driver[net] = (instance, pin)
-    bad_enables = 0
-    first_bad = None
-    for flop in flops:
-        net = pin_nets.get((flop, "SE"))
-        inverted = False
-        for _ in range(64):
-            source = driver.get(net)
-            if source is None or source == ("PIN", "scan_en"):
-                break
-            master = design.components[source[0]]["master"]
-            if not PASS_THROUGH.match(master):
-                source = None
-                break
-            inverted ^= master.startswith("INV")
-            net = pin_nets.get((source[0], "A"))
-        if source != ("PIN", "scan_en") or inverted:
-            bad_enables += 1
-            first_bad = first_bad or flop
-    report.item(bad_enables == 0, "scan:enable",
-                f"{len(flops) - bad_enables} of {len(flops)} scan enables driven by scan_en through buffers" +
-                (f", first not {first_bad}" if first_bad else ""))
-    if lengths:
-        longest = max(length for _, _, length in lengths)
-        shortest = min(length for _, _, length in lengths)
-        report.item(longest - shortest <= max(1, longest // 100), "scan:balance",
-                    f"chain lengths {shortest} to {longest}")
+        chain, segments, ends_before, end, fault = trace_chain(netlist, port)
+        for flop in chain:
+            visits[flop] = visits.get(flop, 0) + 1
+        if fault:
+            faults.append(fault)
+            continue
+        index = port_index(port)
+        if end != f"scan_out[{index}]" and not (end == "scan_out" and port == "scan_in"):
+            faults.append(f"{port} ends at {end}")
+        if level == "bba_tile":
+            expected = [(units.get(index), number) for number in range(UNIT_CHAINS)]
+            if segments != expected:
+                faults.append(f"{port} passes unit chains {segments}, not those of unit {index} in order")
+        elif segments:
+            faults.append(f"{port} enters a block")
+        early_ends += [f"{port} at {flop}" for flop in sorted(set(ends_before))
+                       if flop and SYNC_FIRST_STAGE.search(flop)]
+        counts.append(len(chain))
+    missing = sorted(flops - set(visits))
+    twice = sorted(flop for flop, count in visits.items() if count > 1)
+    shown = f"{min(counts)} to {max(counts)}" if counts else "no"
+    if level == "bba_tile":
+        shown = f"{shown} own flops, each followed by its unit's {UNIT_CHAINS} chains"
+    else:
+        shown = f"{shown} flops"
+    report.item(bool(scan_in) and not faults and not missing and not twice, "scan:chains",
+                f"{len(scan_in)} chains of {shown}, {len(missing)} flops on none, "
+                f"{len(twice)} on two or more" + "".join(f"; {fault}" for fault in faults[:3]) +
+                (f"; first on none {missing[0]}" if missing else ""))
+    if counts:
+        owner = "own " if level == "bba_tile" else ""
+        report.item(max(counts) - min(counts) <= max(2, max(counts) // 100), "scan:balance",
+                    f"{owner}flops per chain {min(counts)} to {max(counts)}")
+    report.item(not early_ends, "scan:synchronizers",
+                "no chain ends on a synchronizer's first stage" if not early_ends else
+                f"{len(early_ends)} chains end on a synchronizer's first stage: {', '.join(early_ends[:3])}")
+
+    # every scan enable is the scan_en port behind buffers
+    bad = sorted(flop for flop in flops if not buffered_only(netlist, netlist.net_of.get((flop, "SE"))))
+    report.item(not bad, "scan:enable",
+                f"{len(flops) - len(bad)} of {len(flops)} scan enables driven by scan_en through buffers" +
+                (f", first not {bad[0]}" if bad else ""))
+
+    # every clock gate opens while scan_en is high
+    gates = sorted(name for name, component in components.items() if CLOCK_GATE.match(component["master"]))
+    closed = [gate for gate in gates if not netlist.forced(netlist.net_of.get((gate, "SE")), 1)]
+    report.item(not closed, "scan:clock_gates",
+                f"{len(gates) - len(closed)} of {len(gates)} clock gates held open by scan_en" +
+                (f", first not {closed[0]}" if closed else ""))
+
+
+def buffered_only(netlist, net):
+    """Whether the net is scan_en itself behind buffers or pairs of inverters."""
+    inverted = False
+    for _ in range(64):
+        source = netlist.driver.get(net)
+        if source is None:
+            return False
+        if source == ("PIN", SCAN_ENABLE):
+            return not inverted
+        if source[0] == "PIN" or not PASS_THROUGH.match(netlist.master(source[0])):
+            return False
+        inverted ^= netlist.master(source[0]).startswith("INV")
+        net = netlist.net_of.get((source[0], "A"))
+    return False
 
 
 # ----------------------------------------------------------------------------
@@ -424,7 +540,7 @@ def check_unit(report, design, masters, setup_file):
                 pairs += 1
     report.item(pairs >= 2, "macros:facing_pairs", f"{pairs} SRAM pairs with pin edges facing across a channel")
     check_layers(report, design, setup_file, UNIT_TOP_LAYER)
-    check_scan(report, design)
+    check_scan(report, design, masters, "stream_unit")
 
 
 # ----------------------------------------------------------------------------
@@ -514,7 +630,7 @@ def check_top(report, design, masters, setup_file):
                     f"{len(names) - len(faults)} of {len(names)} on the {edge} edge{where}" +
                     (f", first off it {faults[0]}" if faults else ""))
     check_layers(report, design, setup_file, TOP_TOP_LAYER)
-    check_scan(report, design)
+    check_scan(report, design, masters, "bba_tile")
 
 
 def main():

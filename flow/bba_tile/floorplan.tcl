@@ -1,8 +1,9 @@
 # ============================================================================
-# floorplan.tcl  Top level outline, units, PLL keep-out and pins
+# floorplan.tcl  Top level outline, units, PLL keep-out, pins and scan swap
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/scan.tcl
 
 read_libraries SS $macro_lefs $macro_libs
 read_verilog $netlist
@@ -23,15 +24,16 @@ set row_h   0.270
 set unit_w  [expr {[[$db findMaster $unit_master] getWidth] / double($dbu)}]
 set unit_h  [expr {[[$db findMaster $unit_master] getHeight] / double($dbu)}]
 
-# Channels are snapped down to whole sites and the strip to whole rows, so
-# neither grows past its limit
+# Channels are snapped down to whole sites, so that none grows past its
+# limit. The strip is as high as a 2:1 die allows, in an even number of rows
 set channel [expr {floor($channel_width / $site_w) * $site_w}]
-set strip   [expr {round($strip_height / $row_h) * $row_h}]
 set core_w  [expr {$column_width + 4 * $unit_w + 3 * $channel + $east_margin}]
 set core_w  [expr {ceil($core_w / $site_w) * $site_w}]
+set die_w   [expr {$core_w + 2 * $core_margin}]
+set strip   [expr {$die_w / $aspect_ratio - 2 * $core_margin - 2 * $unit_h}]
+set strip   [expr {floor($strip / $row_h / 2.0) * 2 * $row_h}]
 set core_h  [expr {2 * $unit_h + $strip}]
 set core_h  [expr {ceil($core_h / $row_h / 2.0) * 2 * $row_h}]
-set die_w   [expr {$core_w + 2 * $core_margin}]
 set die_h   [expr {$core_h + 2 * $core_margin}]
 puts [format "floorplan: units %.3f x %.3f um, channel %.3f um, strip %.3f um, die %.3f x %.3f um (%.2f:1)" \
   $unit_w $unit_h $channel $strip $die_w $die_h [expr {$die_w / $die_h}]]
@@ -174,6 +176,21 @@ set_io_pin_constraint -region bottom:$test_left-$test_right \
 # the reference pin stands next to the PLL, for its 25 ps transition limit
 place_pin -pin_name ref_clk -layer M6 -location [list 0 [expr {$west_low + 1.0}]] -force_to_die_boundary
 place_pins -hor_layers M6 -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Scan flops and clock gates
+# ----------------------------------------------------------------------------
+
+swap_scan_flops scan_en INVx2_ASAP7_75t_L
+join_clock_gate_enables scan_en
+
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+}
+puts [format "floorplan: own cells %.0f um2 with taps, rows %.0f um2, %.1f%% filled" \
+  [area_with_scan] $row_area [expr {100.0 * [area_with_scan] / $row_area}]]
 
 global_connect
 check_supplies

@@ -1,8 +1,9 @@
 # ============================================================================
-# place.tcl  Top level placement of the tile's own cells
+# place.tcl  Top level placement, scan chains and repair
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/scan.tcl
 
 read_libraries SS $macro_lefs $macro_libs
 read_db $build_dir/2_floorplan.odb
@@ -15,11 +16,22 @@ free_test_controls
 # Global placement
 # ----------------------------------------------------------------------------
 
-# The top's cells fill some 56% of the west column, the strip and the east
-# margin, and a target just above that keeps each crossbar slice in front
-# of its unit and the column logic near its pins
+# The top's own cells fill about a fifth of the free rows. A target of 0.6
+# keeps each block of logic compact, and the strip still leaves room along
+# the unit pin edges
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 global_placement -timing_driven -density 0.6
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set units {}
+foreach cell [get_cells -filter "ref_name == $unit_master" *] {
+  regexp {(\d+)} [get_full_name $cell] -> number
+  dict set units $number [get_full_name $cell]
+}
+stitch_top_chains $units $sync_first_stage $scan_stripe
 
 # ----------------------------------------------------------------------------
 # Repair and checks

@@ -22,13 +22,20 @@ set unit_master       stream_unit
 set pll_master        bba_pll
 set unit_orientations {R0 MX}
 
+# The strip between the unit rows takes whatever height makes the die 2:1
+set aspect_ratio      2.0
+
 # widths and heights in microns
 set column_width      60.0
 set channel_width     12.0
-set strip_height      20.0
 set east_margin       12.0
 set pll_keepout       10.0
 set macro_halo        1.08
 set core_margin       1.08
+
+# scan chains: synchronizer first stages by name, and the serpentine's
+# stripe height in microns
+set sync_first_stage  {*_sync.stage1$*}
+set scan_stripe       10.0
 
 file mkdir $report_dir

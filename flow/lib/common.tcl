@@ -12,10 +12,15 @@ set_thread_count 4
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The kit's LVT, RVT and SLVT cells and the SRAM at one corner (SS, TT or
-# FF), with the views of any blocks
-proc read_libraries {corner {macro_lefs {}} {macro_libs {}}} {
+# The kit's LVT, RVT and SLVT cells and the SRAM at one corner or more (SS,
+# TT, FF), with the views of any blocks. Block views are named after the
+# corner (name_ss.lib), and the SS names are given; each further corner
+# reads the files of the same name with its own suffix
+proc read_libraries {corners {macro_lefs {}} {macro_libs {}}} {
   global platform_dir lib_dir
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -25,15 +30,19 @@ proc read_libraries {corner {macro_lefs {}} {macro_libs {}}} {
     read_lef $lef
   }
 
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set suffix _[string tolower $corner].
+    foreach vt {LVT RVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$scope [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+      }
+      read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeram_256x64.lib
-  foreach lib $macro_libs {
-    read_liberty $lib
+    read_liberty {*}$scope $lib_dir/fakeram_256x64.lib
+    foreach lib $macro_libs {
+      read_liberty {*}$scope [string map [list _ss. $suffix] $lib]
+    }
   }
 }
 
@@ -222,6 +231,22 @@ proc report_stage {report_dir stage} {
   puts $stream [vt_mix]
   close $stream
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach side {max min} {
+      report_checks -path_delay $side -scenes $corner -format end -group_path_count 1 -digits 1 \
+        >> $report_dir/${stage}_summary.rpt
+    }
+  }
+}
+
+# Clock latency and skew at each corner
+proc report_clock_tree {report_dir stage} {
+  set report $report_dir/${stage}_clock.rpt
+  file delete $report
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    report_clock_latency -corner $corner -digits 1 >> $report
+    report_clock_skew -corner $corner -digits 1 >> $report
+  }
 }
 
 # Share of logic cells in each threshold flavour, taps and fill left out

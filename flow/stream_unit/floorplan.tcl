@@ -24,15 +24,14 @@ set srams    [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $sram
 set sram_w   [expr {[[[ord::get_db] findMaster $sram_master] getWidth] / double($dbu)}]
 set sram_h   [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]
 
-# Taps add about one percent. The core is as much taller than wide as the
-# tile's 2:1 outline asks, unless the SRAM row, with its two pin channels
-# and half a channel beside the coefficient SRAM, needs more width
+# Taps add about one percent. The core is square, unless the SRAM row, with
+# its two pin channels and half a channel beside the coefficient SRAM, needs
+# more width. The top's strip makes up the tile's 2:1 outline
 set cell_area  [expr {[area_with_scan] * 1.01}]
 set macro_area [expr {[llength $srams] * $sram_w * $sram_h}]
 set core_area  [expr {($cell_area + $macro_area) / $utilization}]
 set row_width  [expr {[llength $srams] * $sram_w + 2.5 * $pin_channel}]
-set tile_width [expr {(sqrt($tile_height_excess ** 2 + 4 * $core_area) - $tile_height_excess) / 2}]
-set core_w     [expr {max($tile_width, $row_width)}]
+set core_w     [expr {max(sqrt($core_area), $row_width)}]
 set core_w     [expr {ceil($core_w / $site_w) * $site_w}]
 set rows       [expr {int(ceil($core_area / $core_w / $row_h / 2.0)) * 2}]
 set core_h     [expr {$rows * $row_h}]
@@ -104,10 +103,11 @@ place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_w / 2}] 0]
 place_pins -ver_layers $pin_layer -hor_layers M4 -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
-# Scan flops
+# Scan flops and clock gates
 # ----------------------------------------------------------------------------
 
 swap_scan_flops scan_en INVx2_ASAP7_75t_L
+join_clock_gate_enables scan_en
 global_connect
 check_supplies
 check_grid {VDD VSS}

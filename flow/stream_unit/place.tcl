@@ -27,7 +27,7 @@ global_placement -timing_driven -density 0.55
 
 set scan_in_ports  [lsort -dictionary [lmap port [get_ports scan_in*] {get_full_name $port}]]
 set scan_out_ports [lsort -dictionary [lmap port [get_ports scan_out*] {get_full_name $port}]]
-stitch_scan_chains $scan_in_ports $scan_out_ports "" BUFx2_ASAP7_75t_L
+stitch_unit_chains $scan_in_ports $scan_out_ports $sync_first_stage BUFx2_ASAP7_75t_L $scan_stripe
 
 # ----------------------------------------------------------------------------
 # Repair and checks
