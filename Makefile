@@ -9,7 +9,7 @@ LEVELS      := stream_unit bba_tile
 THREADS     ?= 4
 
 .PHONY: all test ci model signoff signoff-stream_unit signoff-bba_tile \
-        early-stream_unit early-bba_tile check-floorplan views clean
+        early-stream_unit early-bba_tile check-floorplan check-vt views clean
 
 all: place-bba_tile
 
@@ -32,7 +32,12 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test place-stream_unit equiv-stream_unit early-stream_unit early-bba_tile check-floorplan
+ci: test place-stream_unit equiv-stream_unit early-stream_unit early-bba_tile check-floorplan check-vt
+
+# SLVT share of the placed unit and the synthesized top; the bad case must fail
+check-vt: place-stream_unit synth-bba_tile
+	python3 scripts/check_vt_mix.py $(BUILD)/stream_unit/3_place.v $(BUILD)/bba_tile/synth/synth.v
+	! python3 scripts/check_vt_mix.py tests/cases/vt_mix/slvt_heavy.v
 
 early-stream_unit: place-stream_unit
 	signoff run signoff/stream_unit.toml --early $(BUILD)/stream_unit/3_place.def --out $(BUILD)/signoff/early-stream_unit

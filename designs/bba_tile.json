@@ -85,12 +85,13 @@
     "plusargs": [
       "+test=workload",
       "+test=kernels",
-      "+test=dispatch",
+      "+test=reuse",
+      "+test=coef_order",
       "+test=generations",
-      "+test=rings",
-      "+test=banks",
-      "+test=completion",
-      "+test=descriptors",
+      "+test=overflow",
+      "+test=bank_conflict",
+      "+test=completion_race",
+      "+test=bad_desc",
       "+test=random",
       "+test=core_reset",
       "+test=apb_reset"

@@ -32,16 +32,26 @@ lists them.
      - Instances
      - Contents
      - Planned cells
+     - Synthesized cells
    * - stream_unit
      - 8, u_unit0 to u_unit7
      - task queue, address generators, two MAC lanes, bank of four SRAMs, coefficient
        SRAM
      - 26,000
+     - 13,041 (run S2)
    * - bba_tile
      - 1
      - scheduler, buffer allocator, crossbars, ring-buffer writer, descriptor loader,
        egress reader, APB registers, PLL control, clock and reset
      - 18,000
+     - 58,283 (run S3)
+
+Each unit has two MAC lanes (LANES = 2). The statement of work accepts one to three
+lanes after trial synthesis. Three would bring the unit nearer its planned 26,000
+cells, but a third lane needs 96 bits of samples and coefficients a cycle where the
+64-bit crossbar, bank and coefficient SRAM each deliver one 64-bit word, so it would
+stand idle; one lane would halve the MAC rate. The top level holds three times its
+planned cells, most of them storage that the specification requires (run S3).
 
 Every SRAM is the kit's fakeram_256x64 (16.72 x 42 um, pins on one 42 um edge on M4,
 typical view only), five in each unit and forty in all. The PLL, bba_pll, is a
@@ -91,8 +101,11 @@ core_clk is forwarded on core_clk_out for the logic beside the tile.
 
 There are two modes. In func, test_mode and scan_en are 0. In shift both are 1, the
 clock mux of every domain selects test_clk, and every chain shifts at 100 MHz with the
-PLL bypassed. The unit has four chains and the top eight, with the units' chains
-stitched into the top's. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and
+PLL bypassed. The unit has four chains and the top eight. Top chain i runs from
+scan_in[i] through about 2,150 of the top's own flops and then through the four chains
+of the unit with the same index to scan_out[i]. All flops shift on test_clk, so no lockup latch is needed.
+The eight flops of the reset synchronizers have an asynchronous reset and no scan
+twin, and stay off the chains. Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and
 30 ps uncertainty, and hold at SS and FF with 8 ps. Power and IR drop use the typical
 corner.
 
@@ -139,8 +152,8 @@ targets between the levels.
 4 Floorplan
 ===========
 
-The die is a rectangle of about 2:1. The units stand in two rows of four with the top's
-strip, about 20 um high, between them; the south row is mirrored about the x axis so
+The die is a rectangle of 2:1, 553.4 x 276.5 um. The units stand in two rows of four
+with the top's strip between them; the south row is mirrored about the x axis so
 that every unit's port edge faces the strip. A west column about 60 um wide holds the
 PLL at the southwest corner inside its 10 um keep-out, then above it the clock and reset
 control, the reference-domain registers, the ingress path and the ring-buffer writer,
@@ -149,6 +162,12 @@ egress reader sits at the east end of the strip beside the egress pins. The cros
 built as one slice per unit in the strip, in front of that unit's ports, with its buses
 on M6 and M7 over the units. Channels between units are at most 12 um and hold only
 repeaters.
+
+The plan's strip was 20 um high. The top's own logic needs more room than that, and
+the strip is 65.9 um high, the height that makes the die 2:1 with units of
+110.8 x 104.2 um, a west column of 60 um and channels of 12 um (run P2). The crossbar
+slices are placed by the placer in the strip rather than fenced in front of each unit,
+because every master's ready depends on all eight bank arbiters in one cycle (run P1).
 
 Each unit is laid out at 54% utilization with its ports and clock pin on the strip
 edge. The SRAMs stand along the far edge in R0 and MY, as two pairs whose pin edges face
@@ -205,3 +224,52 @@ Table 4 collects the budgets that the layout must meet.
      - 2% per rail, 0.5% unit and 1.5% top
    * - MAC throughput with ingress at full rate
      - at least 98% of two complex MACs per cycle per unit
+
+7 Verification
+==============
+
+The specification and a SystemVerilog reference model came before the RTL. The
+scheduler's firing rule, generations, reference counts and buffer reuse were
+model-checked in Murphi before the scheduler's RTL was written, in a message model and
+a cycle-by-cycle model of the match and dispatch pipeline (make model). What they found
+is in the host rules of the interface document. The self-checking testbench was
+written from the specification by an engineer who wrote no RTL. It runs in Verilator
+through the sign-off command in twelve runs. Table 5 lists them.
+
+.. list-table:: Table 5. Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - test=workload
+     - sixteen antennas at full rate, all units running mac back to back;
+       prints FIGURE mac_rate_pct; gives the activity for power
+   * - test=kernels
+     - mac, combine, coef_load and egress results against the model, with rounding and
+       saturation corners and back-to-back tasks with held writes
+   * - test=reuse
+     - buffer reuse chains and a backlog on one unit (R1, P3)
+   * - test=coef_order
+     - coefficient loads behind waiting tasks and during full-rate ingress (R6, P2)
+   * - test=generations
+     - consumers queued for later fills and generation wrap (R2, P3)
+   * - test=overflow
+     - slow consumer, whole-segment drops, enables changed in traffic (R3, P4)
+   * - test=bank_conflict
+     - stride-4 reads against full-rate ingress into one bank (R4, P5)
+   * - test=completion_race
+     - insertion while an input waits in the completion queue (R9)
+   * - test=bad_desc
+     - every malformed descriptor and its reason (R8)
+   * - test=random
+     - random descriptor streams against the model
+   * - test=core_reset
+     - rst_n alone in traffic, with an access in the first cycle after it (R7)
+   * - test=apb_reset
+     - apb_rst_n alone, with changed PLL settings and relock (R7)
+
+The unit is tested where it stands. The project's own scripts cover what the sign-off
+command does not measure: the floorplan and scan check (utilization, channels,
+outline, pin edges, keep-out, layers, macro orientation, chains) and the SLVT share.
+The scan shift simulation, the four-state reset check, flat timing across both levels
+and clock insertion and skew across both levels are still to be written.

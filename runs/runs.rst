@@ -1,0 +1,96 @@
+.. ============================================================================
+.. runs.rst  Table of runs
+.. ============================================================================
+
+==============
+Run Table
+==============
+
+Every run that decided something is listed below, with the stage that it reached.
+Slack is the worst setup slack at SS with 5% OCV and 30 ps uncertainty; hold, overflow
+and DRC are given once the stage that measures them has run. Each run has a record
+of its own.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - S1
+     - 64651e9
+     - both
+     - synthesis
+     - +23.2 unit, +65.7 top
+     - 0
+     - -14.0 (ideal clocks)
+     -
+     -
+     - 13,151 unit, 76,106 top
+     - s1_first_synthesis.rst
+   * - S2
+     - b568cd6
+     - both
+     - synthesis
+     - +20.5 unit, -87.5 top
+     - 
+     - -14.0 (ideal clocks)
+     -
+     -
+     - 13,041 unit, 60,713 top
+     - s2_clock_gating.rst
+   * - S3
+     - efd7fb6
+     - bba_tile
+     - synthesis
+     - +71.1
+     -
+     - -18.2 (ideal clocks)
+     -
+     -
+     - 58,283 (58,176 logic)
+     - s3_top_area.rst
+   * - P1
+     - b5d5f7a
+     - both
+     - placement
+     - +23.2 unit, +37.5 top
+     - 0
+     -
+     - 0.9% unit, 18.1% top
+     -
+     - 14,529 unit, 94,889 top
+     - p1_first_placement.rst
+   * - P2
+     - 4ba9da8
+     - both
+     - placement
+     - +20.0 unit, +20.2 top
+     - 0
+     -
+     - 0.9% unit, 1.2% top
+     -
+     - 14,478 unit, 70,990 top
+     - p2_scan_outline.rst
+   * - B1
+     - 64651e9
+     - bba_tile
+     - testbench
+     - 
+     -
+     -
+     -
+     -
+     - mac_rate_pct 99.01
+     - b1_bench.rst
+
+Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
+placement slack includes the wires of the placed design and ideal clocks.
