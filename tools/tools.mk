@@ -113,3 +113,89 @@ endef
 EQCHECK_LIBS_bba_tile := views/pll/bba_pll_ss.lib $(STANDIN)
 build/bba_tile/eqcheck/inputs.sha256: $(STANDIN)
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+# ============================================================================
+# Reset and scan simulations
+# ============================================================================
+# Run from the repository root. Each check requires its bad case in
+# tests/cases to fail first, for the reason the case was written for.
+
+CHECKS       := build/checks
+SIM          := poppy sim --timescale 1ns/1ps --threads 2
+SIM_TIME      = /usr/bin/time -f '$(1): wall %e s, peak %M kB' -o $(2)
+
+.PHONY: check-reset-x check-reset-x-case check-scan-shift check-scan-shift-unit \
+        check-scan-shift-tile check-scan-shift-case
+
+# ----------------------------------------------------------------------------
+# Control outputs known in and after reset
+# ----------------------------------------------------------------------------
+RESET_X_FILES := $(filter-out rtl/top/bba_pll.sv,$(sort $(wildcard rtl/common/*.sv rtl/unit/*.sv rtl/top/*.sv))) \
+  views/pll/bba_pll_model.sv $(sort $(wildcard tb/models/*.sv)) tb/reset_x_tb.sv
+
+check-reset-x: check-reset-x-case
+	@mkdir -p $(CHECKS)/reset_x
+	$(call SIM_TIME,reset_x,$(CHECKS)/reset_x/time.txt) $(SIM) --top reset_x_tb $(RESET_X_FILES) \
+	  > $(CHECKS)/reset_x/run.log 2>&1; status=$$?; \
+	  grep -E '^(unknown|samples|RESET X)|ERROR' $(CHECKS)/reset_x/run.log; cat $(CHECKS)/reset_x/time.txt; \
+	  test $$status -eq 0 && grep -qx 'RESET X PASS' $(CHECKS)/reset_x/run.log
+
+check-reset-x-case:
+	@mkdir -p $(CHECKS)/reset_x_case
+	! $(SIM) --top reset_x_tb tests/cases/reset_x/bba_tile_desc_ready_x.sv tb/reset_x_tb.sv \
+	  > $(CHECKS)/reset_x_case/run.log 2>&1
+	grep -E '^unknown: desc_ready,' $(CHECKS)/reset_x_case/run.log
+	grep -qx 'RESET X FAIL' $(CHECKS)/reset_x_case/run.log
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# The placed netlists are taken as they stand, so that a check never starts
+# the layout flow. Cell models are written from the kit's Liberty into the
+# build folder. The chain lengths come from the placement log and the
+# polarity from a trace of the netlist. The simulation runs even when the
+# trace fails, so that a cut chain is seen in both.
+SCAN_LIBS := $(filter-out %fakeram_256x64.lib,$(SYNTH_SS_LIBS))
+SCAN_MODELS := tb/scan_shift_check.sv tb/models/fakeram_256x64.sv
+
+# $(call scan_shift,DIR,NETLISTS,TRACE OPTIONS,BENCH TOP,BENCH FILES)
+define scan_shift
+	@mkdir -p $(1)
+	python3 scripts/liberty_models.py $(addprefix --netlist ,$(2)) $(addprefix --lib ,$(SCAN_LIBS)) \
+	  --skip fakeram_256x64 --skip bba_pll -o $(1)/cells.v
+	rm -f $(1)/chains.args
+	python3 scripts/scan_chains.py $(3) --plusargs $(1)/chains.args > $(1)/trace.log 2>&1; trace=$$?; \
+	  cat $(1)/trace.log; \
+	  $(call SIM_TIME,$(strip $(4)),$(1)/time.txt) $(SIM) -nospecify --seed 1 --top $(strip $(4)) $(SCAN_MODELS) $(5) \
+	  $(1)/cells.v $(2) $$(cat $(1)/chains.args) > $(1)/run.log 2>&1; status=$$?; \
+	  grep -E '^(chain|SCAN SHIFT)|ERROR' $(1)/run.log; cat $(1)/time.txt; \
+	  test $$trace -eq 0 && test $$status -eq 0 && grep -qx 'SCAN SHIFT PASS' $(1)/run.log
+endef
+
+check-scan-shift: check-scan-shift-unit check-scan-shift-tile
+
+check-scan-shift-unit: check-scan-shift-case build/stream_unit/3_place.v
+	$(call scan_shift,$(CHECKS)/scan_shift_unit,build/stream_unit/3_place.v,\
+	  --netlist build/stream_unit/3_place.v --top stream_unit \
+	  --report "$$(grep -m1 '^scan: [0-9]* chains' build/stream_unit/logs/3_place.log)",\
+	  scan_shift_unit_tb,tb/scan_shift_unit_tb.sv)
+
+check-scan-shift-tile: check-scan-shift-case build/stream_unit/3_place.v build/bba_tile/3_place.v
+	$(call scan_shift,$(CHECKS)/scan_shift_tile,build/stream_unit/3_place.v build/bba_tile/3_place.v,\
+	  --netlist build/bba_tile/3_place.v --top bba_tile --unit build/stream_unit/3_place.v \
+	  --report "$$(grep -m1 '^scan: [0-9]* chains' build/bba_tile/logs/3_place.log)",\
+	  scan_shift_tile_tb,tb/scan_shift_tile_tb.sv views/pll/bba_pll_model.sv)
+
+# chain 2 of the case is cut, so the trace and the simulation must both fail on it
+check-scan-shift-case:
+	! $(MAKE) --no-print-directory scan-shift-case-run
+	grep -x 'FAIL  chain 2 stops at net c2_2 after 2 flops' $(CHECKS)/scan_shift_case/trace.log
+	grep -E '^chain 2: .* [1-9][0-9]* mismatches' $(CHECKS)/scan_shift_case/run.log
+	grep -qx 'SCAN SHIFT FAIL' $(CHECKS)/scan_shift_case/run.log
+
+.PHONY: scan-shift-case-run
+scan-shift-case-run:
+	$(call scan_shift,$(CHECKS)/scan_shift_case,tests/cases/scan_shift/stream_unit_broken.v,\
+	  --netlist tests/cases/scan_shift/stream_unit_broken.v --top stream_unit \
+	  --report "$$(cat tests/cases/scan_shift/chains.txt)",\
+	  scan_shift_unit_tb,tb/scan_shift_unit_tb.sv)
