@@ -56,10 +56,19 @@ module buffer_alloc (
     end
   end
 
+  // The buffer records reset from a registered copy of the reset, one cycle
+  // after the rest of the core. Nothing reaches a buffer in the first cycle out
+  // of reset, and a timed reset lets their enables become clock gates.
+  logic entry_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    entry_rst_n_q <= rst_n;
+  end
+
   for (genvar b = 0; b < 64; b++) begin : g_buffer
     buffer_entry u_entry (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (entry_rst_n_q),
       .complete_hit       (complete_hit[b]),
       .complete_consumers (bus_consumers),
       .fill_hit           (dispatch_hit[b] || ring_hit[b]),

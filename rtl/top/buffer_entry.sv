@@ -71,9 +71,8 @@ module buffer_entry (
     end else begin
       state_q <= state_next;
       count_q <= count_next;
-      if (fill_hit) begin
-        generation_q <= generation_q - 7'd1;
-      end
+      // a step of the fill rather than an enable, which would come late
+      generation_q <= generation_q - {6'd0, fill_hit};
       if (ring_hit) begin
         segment_valid_q <= 1'b1;
       end

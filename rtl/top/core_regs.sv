@@ -121,8 +121,18 @@ module core_regs (
   logic [15:0][2:0] length_q;
   logic [15:0][3:0] consumers_q;
 
+  // The configuration and the counters reset from a registered copy of the
+  // reset, one cycle after the rest of the core. No write or count reaches
+  // them in the first cycle out of reset, and a timed reset lets their
+  // enables become clock gates.
+  logic register_rst_n_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    register_rst_n_q <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!register_rst_n_q) begin
       ctrl_q <= 16'd0;
       first_q <= '0;
       length_q <= '0;
@@ -189,7 +199,7 @@ module core_regs (
   assign macs_sum = macs_selected + {16'd0, macs_amount};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!register_rst_n_q) begin
       busy_q <= '0;
       macs_q <= '0;
     end else begin

@@ -71,6 +71,8 @@ module desc_loader (
   logic [127:0] descriptor_q;
   logic         insert_pending_q;
   logic [8:0]   payload_left_q;
+  logic [4:0][5:0] lookup_id_n_q;
+  logic [4:0][5:0] lookup_id;
   logic         coef_go_q;
   logic [2:0]   coef_unit_q;
 
@@ -80,6 +82,11 @@ module desc_loader (
   logic         stale_q;
 
   assign accept = desc_valid && desc_ready;
+
+  // The buffer ids of the lookups (output, then inputs 0 to 3) have copies of
+  // their own, held inverted, which take the load of the lookup selects off
+  // the descriptor register and need no inverters.
+  assign lookup_id = ~lookup_id_n_q;
 
   // ==========================================================================
   // Checks and generation lookups of the descriptor in the insert stage
@@ -141,8 +148,8 @@ module desc_loader (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      input_state[i] = buffer_state[input_ref[i][5:0]];
-      input_distance[i] = input_ref[i][12:6] - buffer_generation[input_ref[i][5:0]];
+      input_state[i] = buffer_state[lookup_id[i + 1]];
+      input_distance[i] = input_ref[i][12:6] - buffer_generation[lookup_id[i + 1]];
       input_complete[i] = (input_distance[i] == 7'd0 && input_state[i] == COMPLETE) ||
                           (bus_valid && bus_ref == input_ref[i]);
       input_stale[i] = input_used[i] && (input_distance[i][6] || (input_distance[i] == 7'd0 && input_state[i] == FREE));
@@ -152,12 +159,12 @@ module desc_loader (
   // output: must be ahead by 1 to 63
   logic output_announce;
 
-  assign output_distance = output_ref[12:6] - buffer_generation[output_ref[5:0]];
+  assign output_distance = output_ref[12:6] - buffer_generation[lookup_id[0]];
   assign output_stale = has_output && (output_distance[6] || output_distance == 7'd0);
 
   // A segment fill not yet announced to the table reaches the new entry later,
   // so the entry starts from the state before that fill.
-  assign output_announce = announce_pending[output_ref[5:0]];
+  assign output_announce = announce_pending[lookup_id[0]];
 
   assign any_stale = output_stale || (input_stale != 4'd0);
   assign insert_ok = insert_pending_q && checks == 5'd0 && !any_stale;
@@ -167,7 +174,7 @@ module desc_loader (
   assign table_descriptor = descriptor_q;
   assign table_pending = input_used & ~input_complete;
   assign table_distance = output_distance + {6'd0, output_announce};
-  assign table_free = buffer_state[output_ref[5:0]] == FREE || output_announce;
+  assign table_free = buffer_state[lookup_id[0]] == FREE || output_announce;
 
   // ==========================================================================
   // Port sequence
@@ -292,6 +299,7 @@ module desc_loader (
     end
     if (ready_q && state_q == BEAT1) begin
       descriptor_q <= {desc_data, beat0_q};
+      lookup_id_n_q <= ~{desc_data[45:40], desc_data[32:27], beat0_q[47:42], beat0_q[34:29], beat0_q[21:16]};
       payload_left_q <= {1'b0, desc_data[34:27]} + 9'd1;
       coef_unit_q <= beat0_q[6:4];
     end
@@ -323,5 +331,9 @@ module desc_loader (
 
   a_taken_requested : assert property (@(posedge clk) disable iff (!rst_n)
     word_taken |-> word_request);
+
+  a_lookup_copy : assert property (@(posedge clk) disable iff (!rst_n)
+    insert_pending_q |-> lookup_id == {descriptor_q[109:104], descriptor_q[96:91],
+                                       descriptor_q[47:42], descriptor_q[34:29], descriptor_q[21:16]});
 
 endmodule

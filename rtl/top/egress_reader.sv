@@ -171,12 +171,14 @@ module egress_reader (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
       send_slot_q <= 1'b0;
       send_word_q <= 7'd0;
       done_q <= 2'd0;
     end else begin
       if (pop) begin
         out_valid_q <= 1'b1;
+        out_last_q <= send_last;
         if (send_last) begin
           send_slot_q <= !send_slot_q;
           send_word_q <= 7'd0;
@@ -198,7 +200,6 @@ module egress_reader (
   always_ff @(posedge clk) begin
     if (pop) begin
       out_data_q <= fifo_head;
-      out_last_q <= send_last;
       out_tag_q <= tag_q[send_slot_q];
       out_slot_q <= send_slot_q;
     end

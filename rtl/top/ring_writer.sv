@@ -133,6 +133,8 @@ module ring_writer (
   logic        r1_last_q;
   logic        written_q;
   logic [31:0] segment_count_q;
+  logic [31:0] segment_count_next;
+  logic [15:0] segment_number_n_q;
   logic [31:0] drop_count_q;
 
   logic        check;
@@ -151,7 +153,7 @@ module ring_writer (
 
   assign fill_valid = go;
   assign fill_mask = mask_q;
-  assign fill_segment = segment_count_q[15:0];
+  assign fill_segment = ~segment_number_n_q;
 
   // Dispatch pauses in the cycle of a segment check, because its eligibility
   // was worked out before the fill start. The allocator holds it after that.
@@ -167,8 +169,6 @@ module ring_writer (
       any_enabled_q <= 1'b0;
       r1_valid_q <= 1'b0;
       written_q <= 1'b0;
-      segment_count_q <= 32'd0;
-      drop_count_q <= 32'd0;
     end else begin
       // discard until the first frame end
       if (in_valid_q && !synced_q && in_last_q) begin
@@ -187,21 +187,45 @@ module ring_writer (
 
       r1_valid_q <= beat;
 
-      if (r1_valid_q && r1_boundary_q) begin
-        written_q <= go;
-      end
-      if (check) begin
-        segment_count_q <= segment_count_q + 32'd1;
-      end
-      if (check && busy) begin
-        drop_count_q <= drop_count_q + 32'd1;
-      end
       if (go) begin
         for (int a = 0; a < 16; a++) begin
           if (applied_q[a]) begin
             position_q[a] <= (position_q[a] >= ring_length_m1[a]) ? 3'd0 : position_q[a] + 3'd1;
           end
         end
+      end
+
+      if (r1_valid_q && r1_boundary_q) begin
+        written_q <= go;
+      end
+    end
+  end
+
+  // The counts reset from a registered copy of the reset, one cycle after the
+  // rest of the core. No segment check comes in the first cycle out of reset,
+  // and a timed reset lets their enables become clock gates.
+  logic count_rst_n_q;
+
+  always_ff @(posedge clk) begin
+    count_rst_n_q <= rst_n;
+  end
+
+  // The segment number goes to all 64 buffer records from a copy of its own,
+  // held inverted, so that the count's carry chain does not drive them.
+  assign segment_count_next = segment_count_q + 32'd1;
+
+  always_ff @(posedge clk) begin
+    if (!count_rst_n_q) begin
+      segment_count_q <= 32'd0;
+      segment_number_n_q <= 16'hFFFF;
+      drop_count_q <= 32'd0;
+    end else begin
+      if (check) begin
+        segment_count_q <= segment_count_next;
+        segment_number_n_q <= ~segment_count_next[15:0];
+      end
+      if (check && busy) begin
+        drop_count_q <= drop_count_q + 32'd1;
       end
     end
   end

@@ -145,7 +145,10 @@ module xbar_read_master (
   end
 
   assign req_ready = ready_q & rst_n;
-  assign rsp_valid = rsp_valid_q & rst_n;
+  // The response valid is not masked by the reset. Every reader resets on the
+  // same edge, and a mask would keep the egress buffer's write enables off the
+  // clock gates.
+  assign rsp_valid = rsp_valid_q;
   assign rsp_data = ~rsp_data_q;
 
   // ---------------------------------------------------------------------------
