@@ -109,6 +109,10 @@ module bba_tile_tb;
   initial begin
     ref_period_ns = 8.138;
     void'($value$plusargs("period_ns=%f", ref_period_ns));
+    // Run for the unit alone, period_ns is the core clock's; the reference
+    // runs eight times slower.
+    if (ref_period_ns < 2.0)
+      ref_period_ns = 8.0 * ref_period_ns;
     ref_clk = 1'b0;
     forever #(ref_period_ns / 2.0) ref_clk = ~ref_clk;
   end
@@ -858,6 +862,14 @@ module bba_tile_tb;
     rst_n = 1'b0;
     wait_ticks(4);
     core_reset_seen();
+
+    // the APB side sees the reset before it ends, so no core access is refused later
+    for (int i = 0; i < 20; i++) begin
+      logic [31:0] status;
+      reg_read(REG_PLL_STATUS, status);
+      if (status[1])
+        break;
+    end
     @(negedge core_clk_out);
     rst_n = 1'b1;
     wait_core_up(20, name);
@@ -2661,6 +2673,11 @@ module bba_tile_tb;
     data_seed = 1;
     pll_ctrl_changed = 32'h0000_0111;
 
+    // Both resets fall just after time zero, so that a netlist that starts
+    // from random register values sees the asynchronous reset at once.
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+    #1ps;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
     ingress_tdata = '0;
