@@ -13,7 +13,8 @@ The plan was reviewed against the requirements before design work, by reviewers 
 no part in it, working concrete cases through it. A second review of the plan and the
 requirements found the cases P1 to P5. Table 1 lists every finding with its failing
 case, the fix now in the specification, and the bench run, assertion or layout check
-that covers it. Runs are named by their plusargs (section 9 of the plan).
+that covers it. Runs are named by their plusargs, as listed in Baseband Accelerator Tile: Specification, section 7.
+Every run listed passes on the RTL of this revision.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1
@@ -53,7 +54,7 @@ that covers it. Runs are named by their plusargs (section 9 of the plan).
        write has reached the SRAM.
      - high
      - Writes carry their queue slot and wr_ack has one bit per slot.
-     - run test=kernels (back-to-back tasks with held writes)
+     - run test=bank_conflict (back-to-back tasks with a write held behind ingress)
    * - R6
      - Descriptor payloads and full-rate ingress cannot share one write master.
      - high
@@ -107,14 +108,14 @@ that covers it. Runs are named by their plusargs (section 9 of the plan).
      - high
      - Dispatch needs the named output generation to be the buffer's next one;
        generations are seven bits.
-     - run test=generations; message model of the scheduler
+     - runs test=generations and test=reuse; message model of the scheduler
    * - P4
      - Enabling rings during traffic lets antennas start their buffers on different
        frames, so a combine mixes samples of different times.
      - high
      - ingress_tlast ends a frame; enables apply together at a segment boundary, and
        beats before the first tlast after reset are discarded.
-     - run test=overflow (enable in mid-traffic)
+     - run test=overflow (enables changed in traffic)
    * - P5
      - Ring writes forced onto a macro stall reads of that macro, so MAC throughput falls
        below the 98% goal at full ingress.
