@@ -51,10 +51,10 @@ early-bba_tile: synth-bba_tile
 
 signoff: signoff-stream_unit signoff-bba_tile
 
-signoff-stream_unit: route-stream_unit
+signoff-stream_unit: final-stream_unit views-stream_unit
 	signoff run signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit
 
-signoff-bba_tile: signoff-stream_unit route-bba_tile
+signoff-bba_tile: signoff-stream_unit final-bba_tile
 	signoff run signoff/bba_tile.toml --out $(BUILD)/signoff/bba_tile
 
 clean:

@@ -106,7 +106,8 @@ The flow finds the SRAMs by their master and tells the coefficient SRAM by the p
 ``*coef*`` in its instance name. Each pin channel carries 276 SRAM pins down to the
 logic on M3 and M5, about 47 vertical tracks a micron less the power straps, so a 10
 channel is about 60% full. Cells in the two pin channels are held to half density by a
-partial placement blockage. Rows stop 1.08 short of every SRAM.
+partial placement blockage, which leaves out the top 3 of each channel, where the SRAM
+clock buffers stand (section 2.6). Rows stop 1.08 short of every SRAM.
 
 2.3 Pins
 --------
@@ -149,18 +150,58 @@ from M8. Table 3 gives the grid.
 Taps stand every 25 along each row, endcaps at both row ends. The plain flops are
 replaced by their scan twins after the floorplan (DFFHQN by SDFH, with an output
 inverter for a Q-output flop) and SE goes to scan_en. Synthesis ties the test enable
-of the clock gates that it infers (ICGx2) low. The floorplan joins each of them to the
-net that drives the test enable of the RTL's own gates (scan_en or test_mode), so that
-every register is clocked while the chains shift.
+of the clock gates that it infers (ICGx2) low. The floorplan joins each of them to
+scan_en, so that every register is clocked while the chains shift. They are not joined
+to test_mode as the RTL's own gates are, because with scan_en low the layout must stay
+equal to the synthesized netlist, and test_mode is free in that comparison.
 
 After a first timing-driven global placement at a target density of 0.55 the flops
 are stitched into four chains, one per scan_in port, in vertical bands of equal flop
 count. Each band is split into two halves side by side. A chain leaves the port edge
 near its scan_in pin through one half and comes back through the other, each half in a
 serpentine of 10 high stripes, and ends near its scan_out pin, because the last flop
-also drives that port in functional mode. SDFH has only a QN output, so each chain
+also drives that port in functional mode. Each scan_out port has a buffer of its own,
+since the last flop's net also feeds logic. SDFH has only a QN output, so each chain
 inverts at every flop. Repair then runs with scan_en and test_mode free of their case
 analysis, so that the scan enable tree and the shift paths are buffered too.
+
+2.6 Clock tree
+--------------
+
+The tree is built from BUFx12f (LVT) with a skew bound of 30 ps, which leaves room
+within the unit's 40 ps for the SRAMs and for routing. Its wires are estimated on M5
+and routed on M3 to M5, the upper half of its levels under the tree's own double
+spacing rule.
+
+The SRAM clock pins lie at the north end of the SRAMs' pin edges, about 40 above the
+nearest registers. The SRAMs are taken off the clock while the tree is built, because
+the tree builder would give them a macro tree of their own, clocked well apart from the
+registers. Each SRAM then gets two BUFx12f of its own. The first stands beside a tree
+buffer and drives the long wire, so that the tree's own nets carry no extra load. The
+second stands at the top of the pin channel beside the clock pin, on a fixed site. The
+first is fed from the tree net whose arrival, with both buffers and about 0.3 ps a
+micron of wire, comes nearest the mean arrival at the registers.
+
+Once the tree stands, the constraints are read again with the tree counted, so that
+the port budgets count from the registers' mean arrival, and setup and hold are
+repaired with both the SS and FF views loaded, hold to a margin of 5 ps. Repair may
+then size scan flops among their twins, but adds none.
+
+2.7 Routing
+-----------
+
+Global routing on M2 to M5 must end without overflow, and is followed by repair on the
+global routes. Detailed routing runs up to three times, each call going on from the
+last one's wires, and the stage stops on any marker that remains. The kit's
+technology LEF has no antenna rules, so the antenna check stands in for a repair and
+must find nothing. Every row gap is then filled with plain filler cells of each
+flavour. Decap cells are not used, because cells put in after routing can break the
+spacing to the wires beside them.
+
+The GDS is the final DEF with the kit's cell layouts merged in. The kit has no layout
+of fakeram_256x64, which stays an empty cell of its LEF size. The unit's LEF abstract
+and its SS, TT and FF timing views are written from the final database and its
+extracted wires, each in a session of its own.
 
 3 Top Level
 ===========
@@ -175,8 +216,10 @@ abstract, and the strip between the rows takes the height that makes the die 2:1
     strip       = die width / 2 - 2 x unit height - 2 x 1.08
     die height  = 2 x unit height + strip + 2 x 1.08
 
-Channels between units are snapped down to whole sites (11.988) and the strip down to
-an even number of rows. The 12 east of the units carry the egress reader and the egress
+The die is sized with channels snapped down to whole sites (11.988) and the strip down
+to an even number of rows. The units themselves stand on the M5 track pitch (0.048), so
+that their M5 pins meet the top's tracks, and the unit pitch is snapped down to it,
+which leaves channels of 11.976. The 12 east of the units carry the egress reader and the egress
 pins. Table 4 gives the present outline.
 
 .. list-table:: Table 4. Top outline
@@ -188,7 +231,7 @@ pins. Table 4 gives the present outline.
    * - Unit
      - 110.808 x 104.220
    * - Channel between units
-     - 11.988
+     - 11.976
    * - Strip
      - 65.880 (244 rows)
    * - Die
@@ -214,8 +257,10 @@ descriptor, APB, ingress and reference pins and its south end the PLL keep-out.
 
 The flow takes the unit number from each stream_unit instance name. Units 0 to 3 stand
 west to east in the north row in R0, units 4 to 7 below them in MX, so that every port
-edge faces the strip. Each unit's x position is 61.08 + n x (unit width + 11.988). The
-south row stands at y = 1.08 and the north row at 1.08 + unit height + strip.
+edge faces the strip. Each unit's x position is 61.056 + n x 122.784, the column's
+edge and the unit pitch snapped down to multiples of 0.048. The south row stands at
+y = 1.08 and the north row at 1.08 + unit height + strip. A unit placed off the track
+grid left 1,386 pins of the mirrored row with no access point for the router.
 
 The PLL (bba_pll, 40 x 40) stands in R0 in the southwest corner of the core, its pins
 facing north and east into the column. A hard placement blockage covers it and 10 round
@@ -458,3 +503,74 @@ from +20 to +39 ps in the unit and from +20 to +32 ps at the top.
 
 The trial route is fullest at single gcells along the unit pin edges. The pictures
 runs/stream_unit_place.png and runs/bba_tile_place.png show both levels after this run.
+
+7 Results after Routing
+=======================
+
+Table 10 gives the unit's figures at each stage after placement, from ``make
+final-stream_unit views-stream_unit``, as the flow's own reports give them: SS and FF
+loaded together, 5% derates, estimated wires up to global routing and extracted wires
+after detailed routing. Latencies and skews include the derates. Paths into the SRAMs
+are estimates, since the SRAMs have only a typical view.
+
+.. list-table:: Table 10. Streaming unit after placement
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Clock tree
+     - Routing
+     - Final
+   * - Worst setup slack, SS
+     - -2.5 ps
+     - -1.4 ps
+     - +1.8 ps
+   * - Worst hold slack, SS
+     - +19.0 ps
+     - +20.8 ps
+     - +16.9 ps
+   * - Worst setup slack, FF
+     - +69.7 ps
+     - +76.5 ps
+     - +75.9 ps
+   * - Worst hold slack, FF
+     - +5.0 ps
+     - +6.2 ps
+     - +4.0 ps
+   * - Clock latency at SS, registers and SRAMs
+     - 134 to 185 ps
+     - 118 to 174 ps
+     - 118 to 174 ps
+   * - Clock latency at FF
+     - 82 to 110 ps
+     - 72 to 104 ps
+     - 72 to 104 ps
+   * - Hold buffers added
+     - 743
+     - 465
+     -
+   * - Cells, SLVT share
+     - 15,310, 10.8%
+     - 15,804, 10.5%
+     - 15,804, 10.5%
+   * - Run time and peak memory
+     - 29 s, 0.84 GB
+     - 108 s, 1.51 GB
+     - 5 s, 0.68 GB
+
+The tree itself has 14 ps of skew between 161 and 175 ps before derates. Global routing
+ends without overflow, its fullest gcell at 118% beside the clock pin of u_bank_sram2,
+and detailed routing ends without a marker. The GDS merge takes 9 s and the three
+timing views 4 to 5 s each.
+
+The closest setup paths after routing are the unit inputs that reach a clock gate's
+enable through logic (rd_req_ready to clockgate$_10, wr_req_ready to
+u_write_master.u_request_gate). A clock gate is clocked some 70 ps ahead of the
+registers' mean, which the input budget of 200 ps does not allow for.
+
+The sign-off command's timing, layout and deck checks (``signoff run
+signoff/stream_unit.toml --only timing,layout,decks,equiv,structure,size``) pass on this
+layout: setup +3.0 ps at SS, hold +3.5 ps at FF, a mean clock arrival of 151 ps at SS,
+13 ps of clock skew, 7 ps of port skew and 26 ps of clock slew, with routing, DRC and
+LVS clean. Power and IR drop did not run, because the workload test fails on the RTL
+(the PLL does not lock within its 100 us bring-up).

@@ -12,8 +12,9 @@ BUILD        ?= build
 
 export PLATFORM_DIR
 
-.PHONY: floorplan-stream_unit place-stream_unit views-stream_unit picture-stream_unit \
-        floorplan-bba_tile place-bba_tile picture-bba_tile \
+.PHONY: floorplan-stream_unit place-stream_unit cts-stream_unit route-stream_unit \
+        final-stream_unit views-stream_unit picture-stream_unit \
+        floorplan-bba_tile place-bba_tile cts-bba_tile route-bba_tile final-bba_tile picture-bba_tile \
         check-floorplan check-floorplan-stream_unit check-floorplan-bba_tile check-floorplan-case
 
 # ----------------------------------------------------------------------------
@@ -47,6 +48,32 @@ define run_stage
 endef
 
 # ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+
+# The GDS is the final DEF with the kit's cell layouts merged in. The
+# technology file for the stream is made per level, because it names the
+# LEF files relative to the DEF's folder
+KLAYOUT      ?= klayout
+GDS_SCRIPTS  := $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py
+KIT_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(call merge_gds,DIR,DESIGN,LEFS,GDS FILES,CELLS WITHOUT A LAYOUT)
+define merge_gds
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(3) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='$(5)' /usr/bin/time -f '6_gds: wall %e s, peak %M kB' -o $(1)/logs/6_gds.time \
+	  $(KLAYOUT) -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def -rd in_files="$(4)" \
+	  -rd seal_file="" -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1 || { tail -20 $(1)/logs/6_gds.log; exit 1; }
+	@cat $(1)/logs/6_gds.time
+endef
+
+# ----------------------------------------------------------------------------
 # Streaming unit
 # ----------------------------------------------------------------------------
 
@@ -55,6 +82,7 @@ UNIT_NETLIST  ?= $(UNIT_DIR)/synth/synth.v
 UNIT_SDC      ?= constraints/stream_unit/func.sdc
 UNIT_VIEW_SDC ?= constraints/stream_unit/func_views.sdc
 UNIT_VIEWS    := $(UNIT_DIR)/views
+UNIT_LEFS     := $(KIT_LEFS)
 UNIT_ENV       = BUILD_DIR=$(UNIT_DIR) NETLIST=$(UNIT_NETLIST) SDC_FILE=$(UNIT_SDC)
 
 # the functional SDC sources the one for the views, so both are inputs
@@ -68,9 +96,25 @@ $(UNIT_DIR)/3_place.odb $(UNIT_DIR)/3_place.def &: \
     $(call stamps,$(UNIT_SETUP) flow/stream_unit/place.tcl $(UNIT_DIR)/2_floorplan.odb)
 	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV),flow/stream_unit/place.tcl,3_place)
 
-# one session a corner, so that no view takes another corner's delays
+$(UNIT_DIR)/4_cts.odb $(UNIT_DIR)/4_cts.def &: \
+    $(call stamps,$(UNIT_SETUP) flow/stream_unit/cts.tcl $(UNIT_DIR)/3_place.odb)
+	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV),flow/stream_unit/cts.tcl,4_cts)
+
+$(UNIT_DIR)/5_route.odb $(UNIT_DIR)/5_route.def &: \
+    $(call stamps,$(UNIT_SETUP) flow/stream_unit/route.tcl $(UNIT_DIR)/4_cts.odb)
+	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV),flow/stream_unit/route.tcl,5_route)
+
+$(UNIT_DIR)/6_final.odb $(UNIT_DIR)/6_final.def $(UNIT_DIR)/6_final.v $(UNIT_DIR)/6_final.spef &: \
+    $(call stamps,$(UNIT_SETUP) flow/stream_unit/final.tcl $(UNIT_DIR)/5_route.odb)
+	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV),flow/stream_unit/final.tcl,6_final)
+
+$(UNIT_DIR)/6_final.gds: $(call stamps,$(UNIT_DIR)/6_final.def $(GDS_SCRIPTS))
+	$(call merge_gds,$(UNIT_DIR),stream_unit,$(UNIT_LEFS),$(CELL_GDS),fakeram_256x64)
+
+# one session a corner from the routed unit, so that no view takes another
+# corner's delays
 $(UNIT_VIEWS)/stream_unit_%.lib: \
-    $(call stamps,$(UNIT_SETUP) flow/stream_unit/abstract.tcl $(UNIT_DIR)/3_place.odb)
+    $(call stamps,$(UNIT_SETUP) flow/stream_unit/abstract.tcl $(UNIT_DIR)/6_final.odb)
 	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV) CORNER=$(shell echo $* | tr a-z A-Z) \
 	  ABSTRACT_DIR=$(UNIT_VIEWS) VIEW_SDC_FILE=$(UNIT_VIEW_SDC),flow/stream_unit/abstract.tcl,views_$*)
 
@@ -78,6 +122,9 @@ $(UNIT_VIEWS)/stream_unit.lef: $(UNIT_VIEWS)/stream_unit_ss.lib
 
 floorplan-stream_unit: $(UNIT_DIR)/2_floorplan.odb
 place-stream_unit: $(UNIT_DIR)/3_place.odb
+cts-stream_unit: $(UNIT_DIR)/4_cts.odb
+route-stream_unit: $(UNIT_DIR)/5_route.odb
+final-stream_unit: $(UNIT_DIR)/6_final.odb $(UNIT_DIR)/6_final.gds
 views-stream_unit: $(UNIT_VIEWS)/stream_unit.lef $(UNIT_VIEWS)/stream_unit_ss.lib \
                    $(UNIT_VIEWS)/stream_unit_tt.lib $(UNIT_VIEWS)/stream_unit_ff.lib
 
@@ -108,8 +155,27 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: \
     $(call stamps,$(TOP_SETUP) flow/bba_tile/place.tcl $(TOP_DIR)/2_floorplan.odb)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/place.tcl,3_place)
 
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: \
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/cts.tcl $(TOP_DIR)/3_place.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/cts.tcl,4_cts)
+
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: \
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/route.tcl $(TOP_DIR)/4_cts.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/route.tcl,5_route)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/final.tcl $(TOP_DIR)/5_route.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/final.tcl,6_final)
+
+# the SRAMs inside the unit and the PLL have no layout in the kit
+$(TOP_DIR)/6_final.gds: $(call stamps,$(TOP_DIR)/6_final.def $(UNIT_DIR)/6_final.gds $(GDS_SCRIPTS))
+	$(call merge_gds,$(TOP_DIR),bba_tile,$(KIT_LEFS) $(TOP_LEFS),$(CELL_GDS) $(UNIT_DIR)/6_final.gds,fakeram_256x64|bba_pll)
+
 floorplan-bba_tile: $(TOP_DIR)/2_floorplan.odb
 place-bba_tile: $(TOP_DIR)/3_place.odb
+cts-bba_tile: $(TOP_DIR)/4_cts.odb
+route-bba_tile: $(TOP_DIR)/5_route.odb
+final-bba_tile: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Pictures and floorplan checks

@@ -64,17 +64,24 @@ set x0          $core_margin
 set y0          $core_margin
 set south_y     $y0
 set north_y     [expr {$y0 + $unit_h + $strip}]
+
+# Units stand on multiples of the M5 track pitch, so that their M5 pins meet
+# the top's tracks. The pitch from unit to unit is snapped down to it, which
+# keeps every channel under its limit
+set track_pitch 0.048
+set unit_pitch  [expr {floor(($unit_w + $channel) / $track_pitch) * $track_pitch}]
+set first_x     [expr {floor(($x0 + $column_width) / $track_pitch) * $track_pitch}]
 set unit_x      {}
 foreach unit $units {
   lassign $unit number name
   set column [expr {$number % 4}]
-  set x [expr {$x0 + $column_width + $column * ($unit_w + $channel)}]
-  dict set unit_x $number $x
+  set x [expr {$first_x + $column * $unit_pitch}]
   if {$number < 4} {
-    place_macro -macro_name $name -location [list $x $north_y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $north_y] -orientation R0
   } else {
-    place_macro -macro_name $name -location [list $x $south_y] -orientation MX -exact
+    place_macro -macro_name $name -location [list $x $south_y] -orientation MX
   }
+  dict set unit_x $number [expr {[[[[ord::get_db_block] findInst $name] getBBox] xMin] / double($dbu)}]
 }
 
 # ----------------------------------------------------------------------------

@@ -38,4 +38,31 @@ set core_margin       1.08
 set sync_first_stage  {*_sync.stage1$*}
 set scan_stripe       10.0
 
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# LVT BUFx12f drives the whole tree. The builder balances the unit clock
+# pins against the top's registers with the clock tree latency that the
+# unit's timing view states
+set clock_buffers      BUFx12f_ASAP7_75t_L
+set clock_root_buffer  BUFx12f_ASAP7_75t_L
+set clock_tree_skew    25
+
+# in ps, the unit of the kit's Liberty
+set setup_margin       0
+set hold_margin        5
+
+# ----------------------------------------------------------------------------
+# Routing and filler
+# ----------------------------------------------------------------------------
+
+# detailed routing calls at most
+set route_rounds       3
+
+# Plain fillers only, in each flavour since rows take the implant of their
+# neighbours: decap cells put in after routing can break spacing to the
+# wires beside them
+set filler_masters     {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 file mkdir $report_dir

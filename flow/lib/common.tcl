@@ -56,6 +56,12 @@ proc set_cell_rules {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
 
+# Once the chains stand, repair may size a scan flop up or down among its
+# twins, which share its pins. It still adds none
+proc free_scan_flop_sizes {} {
+  unset_dont_use [get_lib_cells */SDFH*]
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
@@ -212,6 +218,22 @@ proc probe_congestion {report_file} {
   log_end
 }
 
+# Extraction of the routed wires, which reach the timer through a SPEF
+proc extract_stage {build_dir stage} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$stage.spef
+  read_spef $build_dir/$stage.spef
+}
+
+# Markers in a router report, which has one "violation type" entry each
+proc router_violations {report_file} {
+  set stream [open $report_file]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
 proc save_stage {build_dir stage} {
   write_db $build_dir/$stage.odb
   write_def $build_dir/$stage.def
@@ -255,7 +277,7 @@ proc vt_mix {} {
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER)} [$master getName]]} continue
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
       dict incr counts $flavour
       incr total

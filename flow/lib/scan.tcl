@@ -109,28 +109,21 @@ proc driven_by_tie_low {net} {
 }
 
 # Synthesis ties the test enable of the clock gates it infers low. Each such
-# SE joins the net that drives the test enable of the RTL's own gates, or
-# the scan enable port where there is no such net, so that every register
-# is clocked while the chains shift. Tie cells left without loads go
+# SE joins the scan enable port, so that every register is clocked while the
+# chains shift. The RTL's own gates also open on test_mode, but these must
+# not: with scan_en low the netlist has to stay equal to the synthesized
+# one. Tie cells left without loads go
 proc join_clock_gate_enables {scan_enable_port} {
   set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
   set tied {}
-  set enable_nets {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set se [$inst findITerm SE]
     set net [$se getNet]
     if {$net eq "NULL" || [driven_by_tie_low $net]} {
       lappend tied $se
-    } else {
-      lappend enable_nets $net
     }
-  }
-  set enable_nets [lsort -unique $enable_nets]
-  if {[llength $enable_nets] == 1} {
-    set enable_net [lindex $enable_nets 0]
-  } else {
-    set enable_net [[$block findBTerm $scan_enable_port] getNet]
   }
 
   set tie_nets {}
@@ -145,8 +138,7 @@ proc join_clock_gate_enables {scan_enable_port} {
   foreach net [lsort -unique $tie_nets] {
     drop_unloaded_net $net
   }
-  puts "scan: [llength $tied] clock gate test enables joined to [$enable_net getName],\
-    [llength $enable_nets] other test enable net(s)"
+  puts "scan: [llength $tied] clock gate test enables joined to [$enable_net getName]"
   return [llength $tied]
 }
 
@@ -271,8 +263,9 @@ proc link_chain {start_net flops} {
   return $previous
 }
 
-# The output port takes the last flop's net and its old driver goes. It gets
-# a buffer where that net already drives another port
+# The output port takes the last flop's net through a buffer of its own,
+# and its old driver goes. The last flop's net can also feed logic or
+# another port, which must not load the port's driver
 proc end_chain_at_port {last_net port buffer_master} {
   set block [ord::get_db_block]
   set out_term [$block findBTerm $port]
@@ -281,14 +274,14 @@ proc end_chain_at_port {last_net port buffer_master} {
     $out_term disconnect
     drop_unloaded_net $out_net
   }
-  if {[llength [$last_net getBTerms]]} {
-    set name [string map {[ _ ] {}} $port]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_buf]
-    [$buffer findITerm A] connect $last_net
-    set last_net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm Y] connect $last_net
-  }
-  $out_term connect $last_net
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_buf]
+  $buffer setLocation {*}[port_center $port]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $last_net
+  set port_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $port_net
+  $out_term connect $port_net
 }
 
 proc port_center {port} {

@@ -11,13 +11,17 @@ set abstract $::env(ABSTRACT_DIR)
 file mkdir $abstract
 
 read_libraries $corner
-read_db $build_dir/3_place.odb
+read_db $build_dir/6_final.odb
+read_spef $build_dir/6_final.spef
+set ::clock_tree_built 1
 
 # The view is timed without port drivers, which would otherwise count the
 # clock port's driving cell into every arc
 read_constraints $::env(VIEW_SDC_FILE) $report_dir/abstract_[string tolower $corner]_sdc.log
-set_parasitic_model
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# the port loads of the constraints reach the timer with the SPEF read again
+read_spef $build_dir/6_final.spef
 
 write_timing_model -library_name ${design}_[string tolower $corner] \
   $abstract/${design}_[string tolower $corner].lib

@@ -82,13 +82,15 @@ tapcell -distance 25 \
 
 # The pin channels carry 276 SRAM pins each down to the logic, so cells
 # there are held to half density. The blockage stops short of the endcaps
-# at the channel's row ends
+# at the channel's row ends, and short of the channel's top rows, where the
+# SRAM clock buffers stand beside the clock pins
 set endcap_w [expr {[[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth] / double($dbu)}]
 set bank_x [lmap sram $bank_srams {[[[ord::get_db_block] findInst $sram] getBBox] xMin}]
 foreach {left right} [lsort -integer $bank_x] {
   create_blockage -region [list \
     [expr {$left / double($dbu) + $sram_w + $macro_halo + 2 * $endcap_w}] [expr {$sram_y - $macro_halo}] \
-    [expr {$right / double($dbu) - $macro_halo - 2 * $endcap_w}] [expr {$sram_y + $sram_h}]] -max_density 50
+    [expr {$right / double($dbu) - $macro_halo - 2 * $endcap_w}] [expr {$sram_y + $sram_h - $clock_pocket}]] \
+    -max_density 50
 }
 
 # ----------------------------------------------------------------------------

@@ -30,6 +30,9 @@ set scan_stripe        10.0
 # pin channels between facing SRAM pin edges, and halo around every SRAM
 set pin_channel        10.0
 set macro_halo         1.08
+
+# rows at the top of each pin channel left out of its density limit
+set clock_pocket       3.0
 set core_margin        1.08
 
 # ----------------------------------------------------------------------------
@@ -42,8 +45,27 @@ set clock_buffers      BUFx12f_ASAP7_75t_L
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_tree_skew    30
 
-# in ps, the unit of the kit's Liberty
-set setup_margin       0
+# Each of an SRAM's two clock buffers, and their wire per micron, at SS, for
+# picking the tree net that feeds it
+set sram_clock_delay   30
+set sram_wire_delay    0.3
+
+# in ps, the unit of the kit's Liberty. The setup margin covers the port
+# budgets, which move with the mean clock arrival once the wires are
+# extracted
+set setup_margin       10
 set hold_margin        5
+
+# ----------------------------------------------------------------------------
+# Routing and filler
+# ----------------------------------------------------------------------------
+
+# detailed routing calls at most
+set route_rounds       3
+
+# Plain fillers only, in each flavour since rows take the implant of their
+# neighbours: decap cells put in after routing can break spacing to the
+# wires beside them
+set filler_masters     {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 file mkdir $report_dir
