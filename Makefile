@@ -26,7 +26,7 @@ include formal/model.mk
 # ----------------------------------------------------------------------------
 
 test:
-	signoff run signoff/bba_tile.toml --only lock,design,bench --out $(BUILD)/signoff/test
+	signoff run signoff/bba_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -39,7 +39,7 @@
       "rtl/common/sync_bit.sv",
       "rtl/top/apb_bridge.sv",
       "rtl/top/apb_core_port.sv",
-      "rtl/top/bba_pll.sv",
+      "views/pll/bba_pll_model.sv",
       "rtl/top/bba_tile.sv",
       "rtl/top/buffer_alloc.sv",
       "rtl/top/buffer_entry.sv",

@@ -950,7 +950,6 @@ module bba_tile_tb;
 
   task automatic case_host_order();
     word_t words[$];
-    logic [31:0] value;
     case_reset("sched_host_order, submitted out of rule", 1'b1);
     case_rings(1, 1, 2, 0);
     random_coefs(words, 200, 0, 8, 9000);
@@ -1242,6 +1241,14 @@ module bba_tile_tb;
       info($sformatf("lowest rate on unit %0d", lowest_unit));
       $display("FIGURE mac_rate_pct %0.2f", lowest);
     end
+
+    // clearing units 0, 1, 4 and 5 leaves the other counters as they were
+    for (int u = 0; u < 8; u++)
+      if (u % 4 < 2)
+        reg_write(REG_UNIT_MACS + 12'(4 * u), 32'h0);
+    for (int u = 0; u < 8; u++)
+      reg_expect(REG_UNIT_MACS + 12'(4 * u), (u % 4 < 2) ? 32'h0 : macs[u], 32'hffff_ffff,
+                 $sformatf("UNIT_MACS[%0d] after clearing units 0, 1, 4 and 5", u));
     reg_read(REG_DROP_COUNT, drops);
     if (drops != 0)
       info($sformatf("workload: %0d segments dropped, the units fell behind the ingress", drops));
@@ -1725,7 +1732,6 @@ module bba_tile_tb;
     int fill0[$];
     int fill1[$];
     int fill2[$];
-    logic [31:0] value;
     int tag;
 
     data_mode = 0;
@@ -2045,6 +2051,10 @@ module bba_tile_tb;
     bad_case(d, 0, "coef_load with an input count");
     bad_case(combine_desc(1, 1, 40, 1, 3, 5, 1, 6, 1, 5, 2, 9, 0, 15, 0, 3, 0), 1, "combine naming id 5 twice");
     bad_case(combine_desc(1, 1, 40, 1, 4, 5, 1, 6, 1, 7, 0, 6, 3, 15, 0, 3, 0), 1, "combine, inputs 1 and 3 alike");
+    bad_case(combine_desc(1, 1, 40, 1, 4, 5, 1, 5, 2, 7, 0, 9, 0, 15, 0, 3, 0), 1, "combine, inputs 0 and 1 alike");
+    bad_case(combine_desc(1, 1, 40, 1, 4, 5, 1, 6, 1, 7, 0, 5, 2, 15, 0, 3, 0), 1, "combine, inputs 0 and 3 alike");
+    bad_case(combine_desc(1, 1, 40, 1, 4, 5, 1, 6, 1, 6, 2, 9, 0, 15, 0, 3, 0), 1, "combine, inputs 1 and 2 alike");
+    bad_case(combine_desc(1, 1, 40, 1, 4, 5, 1, 6, 1, 7, 0, 7, 2, 15, 0, 3, 0), 1, "combine, inputs 2 and 3 alike");
     bad_case(mac_desc(2, 1, 5, 2, 5, 1, 15, 0, 3, 0, 0, 1, 1, 1, 0), 2, "mac writing its input");
     bad_case(combine_desc(2, 1, 6, 2, 2, 5, 1, 6, 1, 7, 0, 9, 0, 15, 0, 3, 0), 2, "combine writing its input");
     bad_case(mac_desc(3, 0, 40, 1, 5, 1, 15, 0, 3, 0, 0, 1, 1, 1, 0), 3, "mac with 0 consumers");

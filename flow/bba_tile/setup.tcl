@@ -18,6 +18,10 @@ set report_dir $build_dir/reports
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
+
+# The PLL's lock output has no clock; its set_max_delay bounds the paths
+# from it to the synchronizers
+set async_start_pins  {u_pll/lock}
 set unit_master       stream_unit
 set pll_master        bba_pll
 set unit_orientations {R0 MX}
