@@ -69,6 +69,8 @@ module buffer_alloc (
     buffer_entry u_entry (
       .clk                (clk),
       .rst_n              (entry_rst_n_q),
+      // assertions only: they wait for both the reset and its copy to end
+      .checks_on          (rst_n && entry_rst_n_q),
       .complete_hit       (complete_hit[b]),
       .complete_consumers (bus_consumers),
       .fill_hit           (dispatch_hit[b] || ring_hit[b]),

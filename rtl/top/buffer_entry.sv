@@ -5,6 +5,7 @@
 module buffer_entry (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        checks_on,
 
   input  logic        complete_hit,
   input  logic [3:0]  complete_consumers,
@@ -97,16 +98,16 @@ module buffer_entry (
   // Assertions
   // ==========================================================================
 
-  a_complete_filling : assert property (@(posedge clk) disable iff (!rst_n)
+  a_complete_filling : assert property (@(posedge clk) disable iff (!checks_on)
     complete_hit |-> state_q == FILLING);
 
-  a_fill_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_free : assert property (@(posedge clk) disable iff (!checks_on)
     fill_hit |-> state_q == FREE && !complete_hit);
 
-  a_count_nonzero_when_complete : assert property (@(posedge clk) disable iff (!rst_n)
+  a_count_nonzero_when_complete : assert property (@(posedge clk) disable iff (!checks_on)
     (state_q == COMPLETE) == (count_q != 4'd0));
 
-  a_state_encoding : assert property (@(posedge clk) disable iff (!rst_n)
+  a_state_encoding : assert property (@(posedge clk) disable iff (!checks_on)
     state_q != 2'd3);
 
 endmodule
