@@ -44,3 +44,7 @@ on this placement. The top's early sign-off failed on port budgets that the
 configuration did not yet give for the scan ports and the shift mode, and on an
 input delay on the PLL's lock pin, which replaced the paths through it; both were
 fixed in the constraints and the configuration, and it then passed.
+
+Run P3 placed the netlist of run S4 on the same floorplan, with the unit's views
+from its routed layout: worst setup slack +3.7 ps at SS with ideal clocks, TNS 0,
+69,052 cells. Its worst path runs from the descriptor loader into its payload count.

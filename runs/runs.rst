@@ -80,16 +80,60 @@ of its own.
      -
      - 14,478 unit, 70,990 top
      - p2_scan_outline.rst
-   * - B1
-     - 64651e9
+   * - S4
+     - 7c939af
      - bba_tile
-     - testbench
-     - 
+     - synthesis
+     - +101.4
+     -
+     - -14.0 (ideal clocks)
+     -
+     -
+     - 56,377 (56,274 logic)
+     - s4_top_gating.rst
+   * - P3
+     - 2fc536a
+     - bba_tile
+     - placement
+     - +3.7
+     - 0
+     -
+     -
+     -
+     - 69,052
+     - p2_scan_outline.rst
+   * - T1
+     - 9e7d3e7
+     - bba_tile
+     - detailed route (scratch)
+     - -32.5
+     -
+     - +6.7 (FF)
+     - 0
+     - 49 router markers
+     -
+     - t1_top_route_trial.rst
+   * - U1
+     - 2fc536a
+     - stream_unit
+     - GDS, whole sign-off
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 13,031 logic, 56.5% utilization
+     - u1_unit_signoff.rst
+   * - B1
+     - 2fc536a
+     - bba_tile
+     - testbench and mutants
      -
      -
      -
      -
-     - mac_rate_pct 99.01
+     -
+     - mac_rate_pct 99.01, mutants 27 of 30
      - b1_bench.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;

@@ -10,29 +10,40 @@ reader, APB registers and the PLL).
 
 ![Placed top level](runs/bba_tile_place.png)
 
-The design is **not signed off**. It has been specified, modelled, written, tested,
-synthesized and placed at both levels at full size; clock trees, routing, GDS and
-the sign-off runs are the next work (section "Open" below).
+The design is **not signed off**. Both levels are specified, modelled, written,
+tested, synthesized and placed at full size. The streaming unit is routed to GDS
+and its whole sign-off run passes 25 checks and fails two (gate-level simulation and
+mutants); the top level has not yet been routed. The figures below come from the
+runs in [runs/](runs/runs.rst), each at the commit named.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock | 983.04 MHz (1.01725 ns) at SS, 5% OCV, 30 ps | placed setup slack +20.0 ps unit, +20.2 ps top, TNS 0 (ideal clocks) | P2 | 4ba9da8 |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | B1 | 64651e9 |
-| Cells, stream_unit | 26,000 planned, 78,000 limit | 13,041 | S2 | b568cd6 |
-| Cells, bba_tile own | 18,000 planned, 54,000 limit | 58,176 logic cells (open) | S3 | efd7fb6 |
-| SLVT share | at most 28% | 8.5% unit, 2.0% top | S2 | b568cd6 |
-| Unit utilization | 54% | 55.1% | P2 | 4ba9da8 |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, extracted, both modes, SS/TT/FF) | U1 | 2fc536a |
+| Clock, bba_tile, placed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.7 ps, TNS 0 (ideal clocks) | P3 | 2fc536a |
+| Clock, flat across both levels | setup and hold met | not run (open) | | |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | B1 | 2fc536a |
+| Testbench | every run passes | 12 of 12 runs pass | B1 | 2fc536a |
+| Mutants, bba_tile draw | 85% and 70% | 27 of 30, 19 of 20 | B1 | 2fc536a |
+| Mutants, stream_unit draw | 85% and 70% | 21 of 30 (open) | U1 | 2fc536a |
+| Coverage, lines and branches | 90% | passed at the unit level | U1 | 2fc536a |
+| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,031 logic cells | U1 | 2fc536a |
+| Cells, bba_tile own | 18,000 planned, 54,000 bar | 56,274 logic cells (open) | S4 | 7c939af |
+| SLVT share | at most 28% | 8.6% unit, 3.6% top | U1, P3 | 2fc536a |
+| Unit utilization | 54% | 56.5% (cells, taps and macros) | U1 | 2fc536a |
 | Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | P2 | 4ba9da8 |
 | Channels between units | at most 12 um | 11.988 um | P2 | 4ba9da8 |
-| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion) | B1 | 64651e9 |
-| Clock insertion and skew | 600 ps and 100 ps | not measured yet | | |
-| Hold at SS and FF | no violation | not measured yet | | |
-| IR drop | 0.5% unit, 1.5% top | not measured yet | | |
-| DRC, LVS | clean | not run yet | | |
+| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | B1 | 2fc536a |
+| Unit clock insertion and skew | 200 ps and 40 ps (unit share) | 151 ps and 13 ps | U1 | 2fc536a |
+| Clock insertion and skew across both levels | 600 ps and 100 ps | not measured (open) | | |
+| IR drop, unit | 0.5% | 0.23% | U1 | 2fc536a |
+| IR drop, top | 1.5% | not run (open) | | |
+| DRC and LVS, unit | clean | clean, 0 router markers | U1 | 2fc536a |
+| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (placed netlists) | P2 | 7addbf6 |
+| No control output unknown after reset | passes | passes | | 7c939af |
 
-Runs are recorded in [runs/](runs/runs.rst).
+![Routed streaming unit](runs/stream_unit_routed.png)
 
 ## Use
 
@@ -76,11 +87,17 @@ sign-off of both levels and checks the floorplan and scan targets. Other targets
 Closed: the specification and interface, the review table, the scheduler protocol
 models, the RTL of both levels, the testbench with its twelve runs, constraints by
 mode, synthesis and placement of both levels at full size with scan and clock
-gating, and the early sign-off of both levels.
+gating, the early sign-off of both levels, and the streaming unit's layout to GDS
+with clean routing, DRC, LVS, timing, clocks, IR drop, power, equivalence and
+coverage.
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure and cause:
 
-- the top level's cells exceed the size bar (58,176 against 54,000 logic cells);
-- clock trees, routing, GDS, hand-off views and the whole sign-off at both levels;
-- flat timing across both levels, IR drop, the scan shift simulation and the
-  four-state reset check.
+- the top level's cells exceed the size bar (56,274 against 54,000 logic cells);
+- the unit's own mutant draw (21 of 30) needs sharper tests;
+- the top level's clock tree, routing, GDS and whole sign-off (a trial reached
+  detailed routing with 49 markers, run T1);
+- flat timing across both levels, clock insertion and skew across both levels,
+  the top's IR drop, and the offset of the forwarded clock core_clk_out.
+
+The RTL is not frozen yet.
