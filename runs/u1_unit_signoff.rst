@@ -59,7 +59,9 @@ threads). The verdict was SIGNOFF FAIL: 25 checks passed and two failed.
 The gate-level failure was an assertion of the top's buffer records, which reset
 from a registered copy of the core reset: started from random register values, the
 first clock edge found the copy still high and the record unreset. The assertions
-now wait for both the reset and its copy, and the logic is unchanged. The unit-level
+now wait for both the reset and its copy, and the logic is unchanged; the gate-level
+check then ran again alone on the same layout and passed (PASS gatesim, 2 of 2 items,
+478 s). The unit-level
 draw of mutants left nine survivors in the unit's own logic (the write master's skid
 register, the MAC pipeline's last-product flag and shift tag, a clock gate's test
 pin, the task queue's decode of combine fields, the address generator's reset value

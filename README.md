@@ -11,9 +11,10 @@ reader, APB registers and the PLL).
 ![Placed top level](runs/bba_tile_place.png)
 
 The design is **not signed off**. Both levels are specified, modelled, written,
-tested, synthesized and placed at full size. The streaming unit is routed to GDS
-and its whole sign-off run passes 25 checks and fails two (gate-level simulation and
-mutants); the top level has not yet been routed. The figures below come from the
+tested, synthesized and placed at full size. The streaming unit is routed to GDS;
+its whole sign-off run passed 25 checks and failed two, gate-level simulation (fixed
+since, and passed when run again alone) and the unit's own mutant draw, which stays
+open. The top level has not yet been routed. The figures below come from the
 runs in [runs/](runs/runs.rst), each at the commit named.
 
 ## Targets and measured results
@@ -88,8 +89,8 @@ Closed: the specification and interface, the review table, the scheduler protoco
 models, the RTL of both levels, the testbench with its twelve runs, constraints by
 mode, synthesis and placement of both levels at full size with scan and clock
 gating, the early sign-off of both levels, and the streaming unit's layout to GDS
-with clean routing, DRC, LVS, timing, clocks, IR drop, power, equivalence and
-coverage.
+with clean routing, DRC, LVS, timing, clocks, IR drop, power, equivalence,
+gate-level simulation and coverage.
 
 Open, each listed in signoff/pending with its figure and cause:
 
