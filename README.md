@@ -62,7 +62,7 @@ sign-off of both levels and checks the floorplan and scan targets. Other targets
 | Target | What it does |
 |---|---|
 | `make test` | testbench runs through the sign-off command |
-| `make place-bba_tile` | both levels to placement |
+| `make place-bba_tile` | the unit to GDS and its views, then the top to placement |
 | `make model` | model checks of the scheduler protocol (needs the Debian package rumur) |
 | `make signoff` | every level to GDS and the whole sign-off, one level at a time |
 
