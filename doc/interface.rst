@@ -428,7 +428,7 @@ Address    Register          Access  Domain     Fields
 =========  ================  ======  =========  =========================================
 0x000      ID                RO      apb        0xBBA70001
 0x004      RESET_STATUS      W1C     apb        0 CORE: core domain was in reset;
-                                                1 UNLOCK: PLL lock was lost;
+                                                1 UNLOCK: lock seen low while the APB domain was out of reset;
                                                 2 APB: APB reset (1 after apb_rst_n)
 0x008      PLL_STATUS        RO      apb        0 LOCK (synchronized);
                                                 1 CORE_RESET: core domain in reset now
