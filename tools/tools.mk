@@ -89,16 +89,24 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
 # in the real folder of build/LEVEL/eqcheck with its inputs in in/. The scan
 # outputs are taken off the reference and off a copy of the netlist, and the
 # shift enable is held low: scan is compared in functional mode.
+#
+# The unit is proved on the last netlist of the flow that CI runs, after
+# placement, scan and repair; the top on its synthesized netlist.
+EQUIV_NETLIST_stream_unit := build/stream_unit/3_place.v
+EQUIV_STAGE_stream_unit   := build/stream_unit/3_place.odb
+EQUIV_NETLIST_bba_tile    := build/bba_tile/synth/synth.v
+EQUIV_STAGE_bba_tile      := build/bba_tile/synth/synth.v
+
 define eqcheck_rules
-build/$(1)/eqcheck/inputs.sha256: FORCE build/$(1)/synth/synth.v
-	$$(call stamp,$$@,$$(SYNTH_RTL_$(1)) $(EQCHECK_LIBS_$(1)) build/$(1)/synth/synth.v tools/eqcheck/$(1).yaml tools/drop_output.tcl,eqcheck --version)
+build/$(1)/eqcheck/inputs.sha256: FORCE $(EQUIV_STAGE_$(1))
+	$$(call stamp,$$@,$$(SYNTH_RTL_$(1)) $(EQCHECK_LIBS_$(1)) $(EQUIV_NETLIST_$(1)) tools/eqcheck/$(1).yaml tools/drop_output.tcl,eqcheck --version)
 
 build/$(1)/eqcheck/verdict.txt: build/$(1)/eqcheck/inputs.sha256
 	rm -rf build/$(1)/eqcheck/in
 	mkdir -p build/$(1)/eqcheck/in
 	gatesyn ref --top $(1) $$(addprefix --lib ,$$(SYNTH_SS_LIBS) $(EQCHECK_LIBS_$(1))) --remove-port scan_out \
 	  --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v $$(SYNTH_RTL_$(1))
-	tclsh tools/drop_output.tcl scan_out build/$(1)/synth/synth.v build/$(1)/eqcheck/in/synth.v
+	tclsh tools/drop_output.tcl scan_out $(EQUIV_NETLIST_$(1)) build/$(1)/eqcheck/in/synth.v
 	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
 	$$(if $(EQCHECK_LIBS_$(1)),cp $(EQCHECK_LIBS_$(1)) build/$(1)/eqcheck/in/)
 	sed 's|@LIBDIR@|$$(SYNTH_LIBDIR)|g' tools/eqcheck/$(1).yaml > build/$(1)/eqcheck/job.yaml
