@@ -56,7 +56,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design and bench checks, synthesizes both
-levels, places the streaming unit, proves its netlist equal to the RTL, runs the early
+levels, places the streaming unit, proves its placed netlist equal to the RTL, runs the early
 sign-off of both levels and checks the floorplan and scan targets. Other targets:
 
 | Target | What it does |
