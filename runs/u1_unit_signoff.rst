@@ -70,3 +70,6 @@ open. Before the run, a first attempt failed its bench because the unit's bench 
 the PLL's stub instead of its model, and slack missed by 0.1 ps on an input port;
 both were fixed in the flow and the design description. Setup margin is thin: reruns
 of the same flow landed between -1.6 and +3.0 ps.
+
+.. image:: stream_unit_routed.png
+   :alt: Routed streaming unit

@@ -44,8 +44,6 @@ runs in [runs/](runs/runs.rst), each at the commit named.
 | Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (placed netlists) | P2 | 7addbf6 |
 | No control output unknown after reset | passes | passes | | 7c939af |
 
-![Routed streaming unit](runs/stream_unit_routed.png)
-
 ## Use
 
 The project needs the machine's sign-off command `signoff`, the tools named in
@@ -55,7 +53,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesizes both
+It runs the sign-off command's lock, design, bench and mutant checks, synthesizes both
 levels, places the streaming unit, proves its placed netlist equal to the RTL, runs the early
 sign-off of both levels and checks the floorplan and scan targets. Other targets:
 
