@@ -446,8 +446,10 @@ check-floorplan`` requires those items to fail before it checks the placed unit.
 
 Table 9 gives the placed figures of the present netlists, with ideal clocks at SS,
 scan flops and clock gates in, 5% derates and 30 ps setup uncertainty, from ``make
-place-stream_unit views-stream_unit place-bba_tile``. The top is timed with the unit's
-SS view written from its placement (the unit's ports, not its inside). The figures are
+place-stream_unit views-stream_unit place-bba_tile``. The top was timed with the unit's
+SS view written from the unit's placement (the unit's ports, not its inside); the flow
+now writes the unit's views from its routed layout, so a rerun of these figures uses
+those. The figures are
 estimates, since the SRAMs have only a typical view, and are read with scan_en and
 test_mode free.
 
