@@ -20,6 +20,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+hold_clock_trunk
 log_begin $report_dir/5_route_congestion.rpt
 global_route -congestion_iterations 50 -verbose
 log_end

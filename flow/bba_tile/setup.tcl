@@ -53,6 +53,20 @@ set clock_buffers      BUFx12f_ASAP7_75t_L
 set clock_root_buffer  BUFx12f_ASAP7_75t_L
 set clock_tree_skew    25
 
+# The trunk from the bypass mux to the strip's centre, on M6 and M7, with
+# a buffer every trunk_spacing microns
+set clock_mux          u_clock_reset.u_core_clock_mux.u_select
+set trunk_spacing      75.0
+set trunk_layers       M6-M7
+
+# Forwarded clock tap, in ps, ps per micron of wire and microns. The delay
+# figures were read from first taps 54 and 178 um from the port
+set port_clock_delay       45.0
+set port_wire_delay        0.8
+set port_tap_reach         80.0
+set port_tap_tries         8
+set forwarded_clock_margin 10.0
+
 # in ps, the unit of the kit's Liberty
 set setup_margin       0
 set hold_margin        5
@@ -68,5 +82,28 @@ set route_rounds       3
 # neighbours: decap cells put in after routing can break spacing to the
 # wires beside them
 set filler_masters     {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# The trunk's buffers and nets stay as built, from the PLL's output to the
+# tree's root, on the trunk's layers
+proc hold_clock_trunk {} {
+  global trunk_layers
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst u_pll] findITerm clk_out] getNet]]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_trunk* [$inst getName]]} {
+      lappend buffers [$inst getName]
+      lappend nets [[$inst findITerm A] getNet]
+    }
+  }
+  if {![llength $buffers]} {
+    error "no clock trunk buffers found"
+  }
+  set names [lsort -unique [lmap net $nets {$net getName}]]
+  set_dont_touch $buffers
+  set_dont_touch $names
+  set_net_routing -layers $trunk_layers [get_nets $names]
+  puts "clock trunk: [llength $buffers] buffers, nets $names"
+}
 
 file mkdir $report_dir
