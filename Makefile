@@ -8,7 +8,7 @@ BUILD       := build
 LEVELS      := stream_unit bba_tile
 THREADS     ?= 4
 
-.PHONY: all test ci model signoff signoff-stream_unit signoff-bba_tile \
+.PHONY: all test ci model signoff signoff-stream_unit signoff-bba_tile check-bumps check-bumps-case \
         early-stream_unit early-bba_tile check-floorplan check-vt views clean
 
 all: place-bba_tile
@@ -54,8 +54,22 @@ signoff: signoff-stream_unit signoff-bba_tile
 signoff-stream_unit: final-stream_unit views-stream_unit
 	signoff run signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit
 
-signoff-bba_tile: signoff-stream_unit final-bba_tile
+signoff-bba_tile: signoff-stream_unit final-bba_tile check-bumps check-bumps-case
 	signoff run signoff/bba_tile.toml --out $(BUILD)/signoff/bba_tile
+
+# The bump feed points are committed beside the sign-off configuration, and
+# must match those of the floorplan just built
+check-bumps: floorplan-bba_tile
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/bump_sources.py $(BUILD)/bba_tile/2_floorplan.def $(BUILD)/checks/bba_tile.bumps.toml
+	diff -I '^# Generated' signoff/bba_tile.bumps.toml $(BUILD)/checks/bba_tile.bumps.toml
+
+# The generator must refuse a floorplan whose PLL supply has no M9 straps
+check-bumps-case:
+	@mkdir -p $(BUILD)/checks
+	! python3 scripts/bump_sources.py tests/cases/bump_sources/no_pll_supply.def $(BUILD)/checks/case.bumps.toml \
+	  2> $(BUILD)/checks/bump_case.txt
+	grep -q 'no M9 straps on VDD_PLL' $(BUILD)/checks/bump_case.txt
 
 clean:
 	rm -rf $(BUILD)/*

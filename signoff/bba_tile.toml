@@ -2,7 +2,7 @@
 # bba_tile.toml  Sign-off configuration of the tile top level
 # ============================================================================
 
-include = "signoff/bba_tile.limits.toml"
+include = ["signoff/bba_tile.limits.toml", "signoff/bba_tile.bumps.toml"]
 design  = "designs/bba_tile.json"
 patience = 4
 
