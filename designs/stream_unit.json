@@ -72,7 +72,18 @@
     "seconds": 40,
     "instance": "dut.u_unit0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=kernels",
+      "+test=reuse",
+      "+test=coef_order",
+      "+test=generations",
+      "+test=overflow",
+      "+test=bank_conflict",
+      "+test=completion_race",
+      "+test=bad_desc",
+      "+test=random",
+      "+test=core_reset",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/interface.rst",
