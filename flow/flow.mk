@@ -13,7 +13,7 @@ BUILD        ?= build
 export PLATFORM_DIR
 
 .PHONY: floorplan-stream_unit place-stream_unit cts-stream_unit route-stream_unit \
-        final-stream_unit views-stream_unit picture-stream_unit \
+        final-stream_unit views-stream_unit handoff-stream_unit picture-stream_unit \
         floorplan-bba_tile place-bba_tile cts-bba_tile route-bba_tile final-bba_tile picture-bba_tile \
         check-floorplan check-floorplan-stream_unit check-floorplan-bba_tile check-floorplan-case
 
@@ -119,6 +119,33 @@ $(UNIT_VIEWS)/stream_unit_%.lib: \
 	  ABSTRACT_DIR=$(UNIT_VIEWS) VIEW_SDC_FILE=$(UNIT_VIEW_SDC),flow/stream_unit/abstract.tcl,views_$*)
 
 $(UNIT_VIEWS)/stream_unit.lef: $(UNIT_VIEWS)/stream_unit_ss.lib
+
+# The rest of the hand-off: netlist, parasitics and the constraints as
+# timed, with the PLL's views beside the unit's
+$(UNIT_VIEWS)/stream_unit.v: $(UNIT_DIR)/6_final.v
+	cp $< $@
+
+$(UNIT_VIEWS)/stream_unit.spef: $(UNIT_DIR)/6_final.spef
+	cp $< $@
+
+$(UNIT_VIEWS)/stream_unit.sdc: $(call stamps,$(UNIT_SETUP) flow/stream_unit/handoff.tcl $(UNIT_DIR)/6_final.odb)
+	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV) HANDOFF_SDC=$@,flow/stream_unit/handoff.tcl,handoff_sdc)
+
+PLL_VIEWS := $(wildcard views/pll/*)
+
+$(BUILD)/handoff/bba_pll/%: views/pll/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(BUILD)/handoff/stream_unit/%: $(UNIT_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+HANDOFF_UNIT := $(addprefix $(BUILD)/handoff/stream_unit/,stream_unit.lef stream_unit_ss.lib stream_unit_tt.lib \
+                stream_unit_ff.lib stream_unit.v stream_unit.spef stream_unit.sdc)
+HANDOFF_PLL  := $(patsubst views/pll/%,$(BUILD)/handoff/bba_pll/%,$(PLL_VIEWS))
+
+handoff-stream_unit: $(HANDOFF_UNIT) $(HANDOFF_PLL)
 
 floorplan-stream_unit: $(UNIT_DIR)/2_floorplan.odb
 place-stream_unit: $(UNIT_DIR)/3_place.odb
