@@ -95,7 +95,11 @@ if {[llength $plls] != 1} {
   error "expected one $pll_master, found [llength $plls]"
 }
 set pll_name [get_full_name [lindex $plls 0]]
-place_macro -macro_name $pll_name -location [list $x0 $y0] -orientation R0 -exact
+# Its origin stands on the M4 and M5 track grid, which puts its pins on
+# tracks
+set pll_x0 [expr {ceil($x0 / $track_pitch) * $track_pitch}]
+set pll_y0 [expr {ceil($y0 / $track_pitch) * $track_pitch}]
+place_macro -macro_name $pll_name -location [list $pll_x0 $pll_y0] -orientation R0 -exact
 set pll_box [[[ord::get_db_block] findInst $pll_name] getBBox]
 set pll_x1  [expr {[$pll_box xMax] / double($dbu)}]
 set pll_y1  [expr {[$pll_box yMax] / double($dbu)}]
@@ -140,9 +144,13 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+# The blockage over the PLL leaves its pin edges free on the pins' own
+# layers, as its abstract does
+foreach layer {M1 M2 M3 M6 M7} {
   create_obstruction -region [list $x0 $y0 $pll_x1 $pll_y1] -layer $layer
 }
+create_obstruction -region [list $x0 $y0 [expr {$pll_x1 - $pll_pin_margin}] $pll_y1] -layer M4
+create_obstruction -region [list $x0 $y0 $pll_x1 [expr {$pll_y1 - $pll_pin_margin}]] -layer M5
 
 # Channels between units hold repeaters only. Global placement keeps the
 # logic out of them, and legalization may still put buffers there

@@ -46,7 +46,10 @@ add_pdn_connect -grid units -layers {M5 M8}
 # VSS on the tracks of the mesh's VSS straps
 define_pdn_grid -name pll -macro -cells $pll_master -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0 \
+# The offset counts from the PLL's origin, which stands on the track grid,
+# and is taken back by the origin's step from the core's corner
+set pll_strap_offset [expr {4.0 - ($pll_x0 - $x0)}]
+add_pdn_stripe -grid pll -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset $pll_strap_offset \
   -nets {VDD_PLL VSS}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 

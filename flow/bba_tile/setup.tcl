@@ -34,6 +34,7 @@ set column_width      60.0
 set channel_width     12.0
 set east_margin       12.0
 set pll_keepout       10.0
+set pll_pin_margin    0.4
 set macro_halo        1.08
 set core_margin       1.08
 

@@ -148,6 +148,9 @@ MACRO bba_pll
   # ------------------------------------------------------------------------
   # Routing blockage
   # ------------------------------------------------------------------------
+  # The M4 blockage stops 0.4 um short of the east edge and the M5 one short
+  # of the north edge, so that the router reaches each pin along its own
+  # layer. Wires on the other layers can't enter the body at all
   OBS
     LAYER M1 ;
       RECT 0.000 0.000 40.000 40.000 ;
@@ -156,9 +159,9 @@ MACRO bba_pll
     LAYER M3 ;
       RECT 0.000 0.000 40.000 40.000 ;
     LAYER M4 ;
-      RECT 0.000 0.000 40.000 40.000 ;
+      RECT 0.000 0.000 39.600 40.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 40.000 40.000 ;
+      RECT 0.000 0.000 40.000 39.600 ;
     LAYER M6 ;
       RECT 0.000 0.000 40.000 40.000 ;
     LAYER M7 ;
