@@ -46,12 +46,39 @@ early-bba_tile: synth-bba_tile
 	signoff run signoff/bba_tile.toml --early $(BUILD)/bba_tile/synth/synth.v --out $(BUILD)/signoff/early-bba_tile
 
 # ----------------------------------------------------------------------------
+# Flat timing and clock tree across both levels
+# ----------------------------------------------------------------------------
+# One timer session a corner and mode on the final netlists and SPEFs of
+# both levels. The case must fail first: one top netlist has lost a unit,
+# and one run points at a SPEF that does not exist
+.PHONY: flat-timing flat-timing-case
+
+FLAT_CASES  := tests/cases/flat_timing
+FLAT_TIMING := python3 scripts/flat_timing.py --jobs $(THREADS)
+
+flat-timing: flat-timing-case final-stream_unit final-bba_tile
+	$(FLAT_TIMING) --out $(BUILD)/flat_timing \
+	  --top-netlist $(BUILD)/bba_tile/6_final.v --top-spef $(BUILD)/bba_tile/6_final.spef \
+	  --unit-netlist $(BUILD)/stream_unit/6_final.v --unit-spef $(BUILD)/stream_unit/6_final.spef
+
+flat-timing-case:
+	! $(FLAT_TIMING) --sessions ss_func --out $(BUILD)/flat_timing/case_missing_unit \
+	  --top-netlist $(FLAT_CASES)/bba_tile_seven_units.v --top-spef $(FLAT_CASES)/bba_tile_seven_units.spef \
+	  --unit-netlist $(FLAT_CASES)/stream_unit.v --unit-spef $(FLAT_CASES)/stream_unit.spef
+	grep -x 'ERROR: u_unit7 is not in bba_tile' $(BUILD)/flat_timing/case_missing_unit/ss_func/session.log
+	! $(FLAT_TIMING) --sessions ss_func --out $(BUILD)/flat_timing/case_missing_spef \
+	  --top-netlist $(FLAT_CASES)/bba_tile_seven_units.v --top-spef $(FLAT_CASES)/absent.spef \
+	  --unit-netlist $(FLAT_CASES)/stream_unit.v --unit-spef $(FLAT_CASES)/stream_unit.spef
+	grep -x "ERROR: missing input: top SPEF '$(FLAT_CASES)/absent.spef'" \
+	  $(BUILD)/flat_timing/case_missing_spef/ss_func/session.log
+
+# ----------------------------------------------------------------------------
 # Sign-off, one level at a time
 # ----------------------------------------------------------------------------
 
 signoff: signoff-stream_unit signoff-bba_tile
 
-signoff-stream_unit: final-stream_unit views-stream_unit
+signoff-stream_unit: final-stream_unit views-stream_unit handoff-stream_unit
 	signoff run signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit
 
 signoff-bba_tile: signoff-stream_unit final-bba_tile check-bumps check-bumps-case
