@@ -162,6 +162,7 @@ views-stream_unit: $(UNIT_VIEWS)/stream_unit.lef $(UNIT_VIEWS)/stream_unit_ss.li
 TOP_DIR      := $(BUILD)/bba_tile
 TOP_NETLIST  ?= $(TOP_DIR)/synth/synth.v
 TOP_SDC      ?= constraints/bba_tile/func.sdc
+TOP_SHIFT_SDC := $(dir $(TOP_SDC))shift.sdc
 PLL_LEF      ?= views/pll/bba_pll.lef
 PLL_LIB      ?= views/pll/bba_pll_ss.lib
 TOP_LEFS     := $(UNIT_VIEWS)/stream_unit.lef $(PLL_LEF)
@@ -186,8 +187,12 @@ $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: \
     $(call stamps,$(TOP_SETUP) flow/bba_tile/cts.tcl $(TOP_DIR)/3_place.odb)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/cts.tcl,4_cts)
 
+$(TOP_DIR)/4_shift.odb $(TOP_DIR)/4_shift.def &: \
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/shift_hold.tcl $(TOP_SHIFT_SDC) $(TOP_DIR)/4_cts.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/shift_hold.tcl,4_shift)
+
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: \
-    $(call stamps,$(TOP_SETUP) flow/bba_tile/route.tcl $(TOP_DIR)/4_cts.odb)
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/route.tcl $(TOP_DIR)/4_shift.odb)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/route.tcl,5_route)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \

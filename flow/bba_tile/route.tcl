@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_libraries {SS FF} $macro_lefs $macro_libs
-read_db $build_dir/4_cts.odb
+read_db $build_dir/4_shift.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file $report_dir/5_route_sdc.log
 set_parasitic_model

@@ -8,6 +8,7 @@ set design     bba_tile
 set build_dir  $::env(BUILD_DIR)
 set netlist    $::env(NETLIST)
 set sdc_file   $::env(SDC_FILE)
+set shift_sdc_file [file join [file dirname $sdc_file] shift.sdc]
 set macro_lefs $::env(MACRO_LEFS)
 set macro_libs $::env(MACRO_LIBS)
 set report_dir $build_dir/reports
@@ -60,6 +61,11 @@ set clock_mux          u_clock_reset.u_core_clock_mux.u_select
 set trunk_spacing      75.0
 set trunk_layers       M6-M7
 
+# The test clock's delay chain into the APB and reference bypass muxes, and
+# the delay of one of its buffers at SS in ps
+set test_clock_buffer      BUFx2_ASAP7_75t_L
+set test_clock_step        20.0
+
 # Forwarded clock tap, in ps, ps per micron of wire and microns. The delay
 # figures were read from first taps 54 and 178 um from the port
 set port_clock_delay       45.0
@@ -68,9 +74,12 @@ set port_tap_reach         80.0
 set port_tap_tries         8
 set forwarded_clock_margin 10.0
 
-# in ps, the unit of the kit's Liberty
+# in ps, the unit of the kit's Liberty. Flat timing across both levels
+# counts the port budgets from a mean arrival that takes in the units'
+# registers too, and found input ports some 10 ps short of hold where the
+# top alone had 5 ps in hand
 set setup_margin       0
-set hold_margin        5
+set hold_margin        15
 
 # ----------------------------------------------------------------------------
 # Routing and filler

@@ -1,0 +1,117 @@
+# ============================================================================
+# shift_hold.tcl  Top level hold repair in scan shift mode
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_libraries {SS FF} $macro_lefs $macro_libs
+read_db $build_dir/4_cts.odb
+set_parasitic_model
+set_wire_rc -clock -layer M5
+set_cell_rules
+free_scan_flop_sizes
+
+# In shift mode test_clk reaches the APB and reference domains through their
+# short trees and the core through the trunk and its deep tree, some 300 ps
+# later, so chains that step from those domains into the core miss hold.
+# The functional constraints never time test_clk, so the repair runs here
+# under the shift constraints, with the test controls held as they are
+set ::clock_tree_built 1
+read_constraints $shift_sdc_file $report_dir/4_shift_sdc.log
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Test clock balance
+# ----------------------------------------------------------------------------
+
+# The APB and reference bypass muxes take test_clk late, through a chain of
+# buffers on their test inputs alone, until their registers are clocked
+# with the core's in shift mode. Functional clocks never pass the chain
+proc sinks_below {net} {
+  set pins {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[get_property [get_pins $name] is_register_clock]} {
+        lappend pins $name
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+set block [ord::get_db_block]
+set core_mean [mean_clock_arrival test_clk SS]
+foreach domain {apb ref} {
+  set muxes {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_${domain}_clock_mux*u_select [$inst getName]]} {
+      lappend muxes $inst
+    }
+  }
+  if {![llength $muxes]} {
+    error "no $domain bypass mux found"
+  }
+  set sinks {}
+  foreach mux $muxes {
+    lappend sinks {*}[sinks_below [[$mux findITerm Y] getNet]]
+  }
+  set test_pins [lmap mux $muxes {string cat [$mux getName] /B1}]
+  lassign [[lindex $muxes 0] getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set mean [mean_arrival $sinks]
+  set added {}
+  while {$core_mean - $mean > $test_clock_step / 2.0} {
+    set buffer [insert_buffer -buffer_cell $test_clock_buffer -load_pins [get_pins $test_pins] \
+      -load_pins_on_diff_nets -location $location \
+      -buffer_name ${domain}_test_delay -net_name ${domain}_test_delay]
+    lappend added [get_full_name $buffer]
+    estimate_parasitics -placement
+    set mean [mean_arrival $sinks]
+  }
+  if {[llength $added]} {
+    set_dont_touch $added
+  }
+  puts [format "shift: %s registers (%d) at %.1f ps after %d buffers, core at %.1f ps" \
+    $domain [llength $sinks] $mean [llength $added] $core_mean]
+}
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+report_stage $report_dir 4_shift
+save_stage $build_dir 4_shift
