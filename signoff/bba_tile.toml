@@ -41,6 +41,17 @@ gds  = "build/stream_unit/6_final.gds"
 lib  = { slow = "build/stream_unit/views/stream_unit_ss.lib", typical = "build/stream_unit/views/stream_unit_tt.lib", fast = "build/stream_unit/views/stream_unit_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Every writable field of the register map lies in bits 15:0, and the one
+# register with upper fields (DESC_ERROR) clears them on any write, so the
+# upper half of the write data is never read (interface, APB Registers)
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register field takes write data above bit 15"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
