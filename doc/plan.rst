@@ -130,6 +130,18 @@ latency, which its timing model states. Port budgets count from the mean clock a
 at the port registers, so port flops sit near that mean. Table 3 splits the clock
 targets between the levels.
 
+The trunk is built before the tree: five buffers run from the bypass mux along the
+middle of the strip to its centre, and they and their nets are held, with the nets on
+M6 and M7, while the tree builder works below them. The forwarded clock core_clk_out
+leaves the net while the tree is built and is then fed from the nearby tree net whose
+timed arrival comes nearest the register mean, with slack left on its falling-edge
+check.
+
+In shift mode test_clk passes all three bypass muxes. The APB and reference domains
+have short trees, so test_clk reaches their test inputs through a chain of buffers
+that brings their registers to the core's arrival, and hold is then repaired under
+the shift constraints. The chain carries no functional clock.
+
 .. list-table:: Table 3. Clock targets by level
    :header-rows: 1
 
@@ -233,7 +245,7 @@ scheduler's firing rule, generations, reference counts and buffer reuse were
 model-checked in Murphi before the scheduler's RTL was written, in a message model and
 a cycle-by-cycle model of the match and dispatch pipeline (make model). What they found
 is in the host rules of the interface document. The self-checking testbench was
-written from the specification by an engineer who wrote no RTL. It runs in Verilator
+written from the specification alone, apart from the RTL. It runs in Verilator
 through the sign-off command in twelve runs. Table 5 lists them.
 
 .. list-table:: Table 5. Testbench runs
@@ -270,6 +282,15 @@ through the sign-off command in twelve runs. Table 5 lists them.
 
 The unit is tested where it stands. The project's own scripts cover what the sign-off
 command does not measure: the floorplan and scan check (utilization, channels,
-outline, pin edges, keep-out, layers, macro orientation, chains) and the SLVT share.
-The scan shift simulation, the four-state reset check, flat timing across both levels
-and clock insertion and skew across both levels are still to be written.
+outline, pin edges, keep-out, layers, macro orientation, chains), the SLVT share, the
+scan shift simulation through every chain, the four-state reset check, and flat
+timing with clock insertion and skew across both levels (make flat-timing). Each is
+seen to fail on a case in tests/cases.
+
+8 RTL Freeze
+============
+
+The RTL of both levels is frozen at commit d2624e6, the last commit that changed a
+file under rtl/. Both levels were laid out to GDS from it. A later change to the RTL
+needs a reason from a sign-off report, a failing test or a review case, named in its
+commit.

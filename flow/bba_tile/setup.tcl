@@ -101,7 +101,7 @@ proc hold_clock_trunk {} {
   set nets [list [[[$block findInst u_pll] findITerm clk_out] getNet]]
   set buffers {}
   foreach inst [$block getInsts] {
-    if {[string match clock_trunk* [$inst getName]]} {
+    if {[string match *clock_trunk* [$inst getName]]} {
       lappend buffers [$inst getName]
       lappend nets [[$inst findITerm A] getNet]
     }

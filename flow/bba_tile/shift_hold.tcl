@@ -24,6 +24,76 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
 # ----------------------------------------------------------------------------
+# Test clock trunk
+# ----------------------------------------------------------------------------
+
+# test_clk enters on the south edge, some 350 um from the bypass muxes, and
+# repair buffered that wire with small cells. The path is shared by every
+# shift-mode port budget and its registers, so its OCV counts against their
+# hold. Behind the port's own buffer the small cells make way for a trunk of
+# clock buffers, north through the channel and west along the strip, held
+# as placed
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set port_term [$block findBTerm test_clk]
+set port_net  [$port_term getNet]
+set repair_buffers {}
+set frontier [list $port_net]
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend repair_buffers [$inst getName]
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $repair_buffers]} {
+  remove_buffers $repair_buffers
+}
+
+set core_mux   [$block findInst $clock_mux]
+lassign [$core_mux getLocation] mux_x
+set entry_box  [$port_term getBBox]
+set entry_x    [expr {([$entry_box xMin] + [$entry_box xMax]) / 2}]
+set entry_y    [expr {[$entry_box yMax] + 2 * $dbu}]
+set mux_x      [expr {$mux_x / double($dbu)}]
+set entry_x    [expr {$entry_x / double($dbu)}]
+set entry_y    [expr {$entry_y / double($dbu)}]
+set strip_low  [expr {[[[$block findInst u_unit4] getBBox] yMax] / double($dbu) + 2.0}]
+set points     {}
+set rise_steps [expr {int(ceil(($strip_low - $entry_y) / $trunk_spacing))}]
+for {set step 0} {$step <= $rise_steps} {incr step} {
+  lappend points [list $entry_x [expr {$entry_y + ($strip_low - $entry_y) * $step / double($rise_steps)}]]
+}
+set run_steps  [expr {int(ceil(($entry_x - $mux_x) / $trunk_spacing))}]
+for {set step 1} {$step < $run_steps} {incr step} {
+  lappend points [list [expr {$entry_x + ($mux_x - $entry_x) * $step / double($run_steps)}] $strip_low]
+}
+
+set net $port_net
+set test_trunk {}
+foreach point $points {
+  set buffer [insert_buffer -buffer_cell $clock_root_buffer -net [$net getName] \
+    -location $point -buffer_name test_clock_trunk -net_name test_clock_trunk]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend test_trunk $buffer
+  set net [[$buffer findITerm Y] getNet]
+}
+detailed_placement
+foreach buffer $test_trunk {
+  $buffer setPlacementStatus FIRM
+}
+set_dont_touch [lmap buffer $test_trunk {$buffer getName}]
+set_net_routing -layers $trunk_layers [get_nets [lmap buffer $test_trunk {[[$buffer findITerm A] getNet] getName}]]
+puts "shift: [llength $repair_buffers] repair buffers on test_clk replaced by a trunk of [llength $test_trunk]"
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
 # Test clock balance
 # ----------------------------------------------------------------------------
 
@@ -62,7 +132,6 @@ proc mean_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
-set block [ord::get_db_block]
 set core_mean [mean_clock_arrival test_clk SS]
 foreach domain {apb ref} {
   set muxes {}
