@@ -195,8 +195,12 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: \
     $(call stamps,$(TOP_SETUP) flow/bba_tile/route.tcl $(TOP_DIR)/4_shift.odb)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/route.tcl,5_route)
 
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: \
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/eco.tcl $(TOP_SHIFT_SDC) $(TOP_DIR)/5_route.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/eco.tcl,5_eco)
+
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef &: \
-    $(call stamps,$(TOP_SETUP) flow/bba_tile/final.tcl $(TOP_DIR)/5_route.odb)
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/final.tcl $(TOP_DIR)/5_eco.odb)
 	$(call run_stage,$(TOP_DIR),$(TOP_ENV),flow/bba_tile/final.tcl,6_final)
 
 # the SRAMs inside the unit and the PLL have no layout in the kit

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_libraries {SS FF} $macro_lefs $macro_libs
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 
 # ----------------------------------------------------------------------------
 # Filler

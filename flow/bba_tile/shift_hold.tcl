@@ -175,6 +175,38 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 
 repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Input ports
+# ----------------------------------------------------------------------------
+
+# An input port's budget counts from a register whose clock shares the whole
+# test clock path with the port's own registers, so OCV on that path and the
+# routed wires took up to 50 ps more of shift-mode hold at the ports than
+# this stage's estimate showed (run T4). Ports still short of the port margin
+# get delay buffers of their own behind their port buffer, held as placed
+set port_margin 70.0
+set port_delays {}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {[get_property $port is_clock] || $name in {test_clk test_mode scan_en rst_n apb_rst_n}} continue
+  set net [[$block findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+  set behind [[[lindex $loads 0] findITerm Y] getNet]
+  for {set count 0} {$count < 6} {incr count} {
+    set paths [find_timing_paths -from $port -path_delay min]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $port_margin} break
+    set buffer [insert_buffer -buffer_cell $test_clock_buffer -net [$behind getName] \
+      -buffer_name port_hold -net_name port_hold]
+    lappend port_delays [get_full_name $buffer]
+    estimate_parasitics -placement
+  }
+}
+if {[llength $port_delays]} {
+  set_dont_touch $port_delays
+}
+puts "shift: [llength $port_delays] delay buffers on input ports"
 detailed_placement
 check_placement -verbose
 global_connect
