@@ -316,8 +316,9 @@ reference pin, for its 25 ps transition limit.
 --------------
 
 The top has a mesh of M8 and M9 straps over the whole die, whose M9 straps take the bump
-array. Each rail has an M9 strap every 20, so that bumps 40 apart land on every other
-one. The units are fed by via stacks from M8 down to their M5 straps, and the top's
+array. Each rail has an M9 strap every 20, and each rail's bumps stand 20 apart on its
+straps, the two arrays offset by half a pitch. The first plan's 40 left 2.5% of drop on
+VDD and 4.9% on VSS against 1.5% (run T2), since M9 is thin. The units are fed by via stacks from M8 down to their M5 straps, and the top's
 own rows by M5 straps joined to the M8 straps. Table 6 gives the grid.
 
 .. list-table:: Table 6. Top power grid

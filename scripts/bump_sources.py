@@ -4,7 +4,7 @@
 # ============================================================================
 """Writes the sign-off power sources of the top from its M9 straps.
 
-Each rail's bumps stand 40 um apart in both directions on the M9 straps of
+Each rail's bumps stand 20 um apart in both directions on the M9 straps of
 that rail, and the VDD and VSS arrays are offset by half a pitch. A bump pad
 is 16 um across, so each bump feeds its strap at points 2 um apart over the
 16 um under the pad. VDD_PLL has two bumps of its own, one on each of its
@@ -15,7 +15,9 @@ import argparse
 import re
 import sys
 
-BUMP_PITCH = 40.0
+# The first plan's 40 um left 2.5% of drop on VDD and 4.9% on VSS against
+# 1.5% (run T2), so the pitch is halved
+BUMP_PITCH = 20.0
 PAD = 16.0
 STEP = 2.0
 
@@ -67,9 +69,11 @@ def pad_points(x, centre, y0, y1):
 
 def rail_points(straps, first_row):
     straps = sorted(straps)
+    strap_pitch = straps[1][0] - straps[0][0] if len(straps) > 1 else BUMP_PITCH
+    every = max(1, round(BUMP_PITCH / strap_pitch))
     points = []
     for index, (x, y0, y1) in enumerate(straps):
-        if index % 2:
+        if index % every:
             continue
         row = first_row
         while row < y1:
