@@ -11,7 +11,8 @@ Baseband Accelerator Tile: Integration
 
 The tile is handed over as a hard block. Table 1 lists what make builds for chip
 integration and where. Every view is built from the committed sources; none is
-committed.
+committed. make handoff-stream_unit gathers the unit's views, with the PLL's, under
+build/handoff.
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
@@ -23,20 +24,25 @@ committed.
      - build/stream_unit/6_final.gds
      - build/bba_tile/6_final.gds
    * - LEF abstract
-     - build/stream_unit/views/stream_unit.lef
-     - build/bba_tile/views/bba_tile.lef
+     - build/handoff/stream_unit/stream_unit.lef
+     - not built
    * - Liberty, SS, TT and FF
-     - build/stream_unit/views/stream_unit_{ss,tt,ff}.lib
-     - build/bba_tile/views/bba_tile_{ss,tt,ff}.lib
+     - build/handoff/stream_unit/stream_unit_{ss,tt,ff}.lib, each written in a session
+       with one corner loaded, from constraints without port drivers
+     - not built
    * - Netlist
-     - build/stream_unit/6_final.v
+     - build/handoff/stream_unit/stream_unit.v
      - build/bba_tile/6_final.v
    * - SPEF
-     - build/signoff/stream_unit/parasitics/
-     - build/signoff/bba_tile/parasitics/
+     - build/handoff/stream_unit/stream_unit.spef
+     - build/bba_tile/6_final.spef
    * - SDC
-     - constraints/stream_unit/
+     - build/handoff/stream_unit/stream_unit.sdc, with the port budgets resolved on the
+       routed tree
      - constraints/bba_tile/
+
+The top's own abstract and timing views are not built yet; chip integration would need
+them to place the tile as a macro.
 
 The PLL's LEF, Liberty at SS, TT and FF and its behavioural model are in views/pll.
 They are written from the specification's figures, not from a characterized PLL, and
@@ -48,8 +54,29 @@ must be replaced by the analog team's views.
 The ingress, egress and descriptor ports are timed on core_clk, which the tile's own
 PLL makes from ref_clk. Neighbouring logic must be clocked from core_clk_out, the
 forwarded core clock, and balanced to it. The port budgets count from the mean arrival
-of core_clk at the tile's port registers; the offset of core_clk_out from that mean is
-measured once the clock tree is routed and will be stated here. Until then it is open.
+of core_clk at the tile's port registers. Table 2 gives the offset of core_clk_out from
+that mean on the routed layout T5, in functional mode, with the early and late arrivals
+of the port taken about their midpoint. A negative offset means that core_clk_out
+leaves ahead of the mean.
+
+.. list-table:: Table 2. Forwarded clock against the register mean (layout T5)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the registers
+     - core_clk_out, early to late
+     - Offset
+   * - SS
+     - 432.3 ps
+     - 389.9 to 446.8 ps
+     - -13.9 ps
+   * - FF
+     - 268.2 ps
+     - 238.0 to 271.3 ps
+     - -13.5 ps
+
+Times count from the PLL's output pin. The falling edge of core_clk_out keeps 26.4 ps
+of slack at SS against its check at the next rising edge.
 
 APB, ref_clk and both resets are asynchronous to core_clk. The scan ports are timed
 on test_clk in shift mode, with 3 ns outside each side.
@@ -57,7 +84,8 @@ on test_clk in shift mode, with 3 ns outside each side.
 3 Supplies
 ==========
 
-VDD and VSS feed the tile's M8 and M9 mesh from a bump array. VDD_PLL is a separate
+VDD and VSS feed the tile's M8 and M9 mesh from a bump array, with each rail's bumps
+20 um apart on its M9 straps and the two arrays offset by half a pitch. VDD_PLL is a separate
 net at core voltage, fed by two dedicated bumps above the PLL in the southwest corner
 and reaching the PLL's M8 pins through local M8 and M9 straps. The PLL draws 4 mW.
 The tile's IR-drop budget is 1.5% at the top and 0.5% in each unit, 2% per rail in all.

@@ -56,9 +56,9 @@ reason = "no register field takes write data above bit 15"
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_out*", "u_unit*/scan_in*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
+reason = "scan chains are stitched after global placement, so the RTL ties scan_out and the units' scan inputs low"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
