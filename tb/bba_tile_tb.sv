@@ -1928,6 +1928,79 @@ module bba_tile_tb;
     check_table("bank_conflict");
     foreach (bank_ids[i])
       check_buffer(bank_ids[i], "bank_conflict");
+
+    held_ring_writes(tag);
+    shared_write_bank(tag);
+    check_counts("bank_conflict, end");
+    check_errors("bank_conflict, end");
+    check_table("bank_conflict, end");
+  endtask
+
+  // The last frame's ring writes wait in the queue while unit 4 reads their
+  // SRAM every cycle, so the segment may complete only when that stream ends.
+  // Their first consumers read word 127 alone, so those reads stay on SRAM 3 too.
+  task automatic held_ring_writes(ref int tag);
+    info("bank_conflict: ring writes held behind reads of their SRAM");
+
+    // 1024 reads of bank 1, every one on SRAM 3
+    send(mac_desc(4, 1, 50, 1, 9, 1, 15, 3, 127, 0, 7, 4, 4, 1, 8));
+    send(egress_desc(50, 1, 0, 31, tag));
+    send(egress_desc(8, 2, 127, 0, tag + 1));
+    send(egress_desc(10, 2, 127, 0, tag + 2));
+    send(egress_desc(8, 2, 0, 127, tag + 3));
+    send(egress_desc(10, 2, 64, 63, tag + 4));
+    tag += 5;
+    wait_sent(200);
+
+    // one segment of antennas 7 and 8, both ringing in bank 1
+    set_enables(16'h0180);
+    ingress_start('{7, 8});
+    wait_segments(3, 2000);
+    ingress_hold();
+    wait_egress(3000);
+    check_buffer(8, "bank_conflict, held ring writes");
+    check_buffer(10, "bank_conflict, held ring writes");
+  endtask
+
+  // Every unit runs a one-product mac into bank 7, one result a cycle, and
+  // then a short task elsewhere. Round-robin gives each unit an eighth of the
+  // write port, so their busy times agree.
+  task automatic shared_write_bank(ref int tag);
+    int inputs[8] = '{1, 3, 11, 13, 25, 27, 29, 33};
+    int second[8] = '{42, 43, 44, 45, 46, 47, 51, 52};
+    logic [31:0] busy[8];
+    logic [31:0] lowest;
+    logic [31:0] highest;
+
+    info("bank_conflict: eight units write bank 7 together");
+    for (int u = 0; u < 8; u++)
+      reg_write(REG_UNIT_BUSY + 12'(4 * u), 32'h0);
+    for (int u = 0; u < 8; u++)
+      send(mac_desc(u, 1, 56 + u, 1, inputs[u], 1, 15, 5 * u, 127, 0, 0, 0, 1, 1, 0));
+    for (int u = 0; u < 8; u++)
+      send(mac_desc(u, 1, second[u], 1, inputs[u], 1, 14, 3 * u, 3, 0, 0, 0, 1, 1, 0));
+    for (int u = 0; u < 8; u++) begin
+      send(egress_desc(56 + u, 1, 96, 31, tag));
+      send(egress_desc(second[u], 1, 0, 3, tag + 1));
+      tag += 2;
+    end
+    wait_egress(4000);
+
+    lowest = 32'hffff_ffff;
+    highest = 0;
+    for (int u = 0; u < 8; u++) begin
+      reg_read(REG_UNIT_BUSY + 12'(4 * u), busy[u]);
+      info($sformatf("unit %0d: UNIT_BUSY %0d sharing the bank 7 write port", u, busy[u]));
+      if (busy[u] < lowest)
+        lowest = busy[u];
+      if (busy[u] > highest)
+        highest = busy[u];
+    end
+    if (highest > lowest + lowest / 8)
+      fail($sformatf("eight units sharing the bank 7 write port: UNIT_BUSY from %0d to %0d, more than 1/8 apart",
+                     lowest, highest));
+    for (int i = 56; i < 64; i++)
+      check_buffer(i, "bank_conflict, shared write port");
   endtask
 
   // ==========================================================================
