@@ -52,11 +52,62 @@ names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]"
 reason = "no register field takes write data above bit 15"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+# The chain from the PLL settings into unit 0 is a scan path. It is live only
+# in shift mode, where both ends are clocked by test_clk; scan_en holds it off
+# in the functional mode
+[[crossing]]
+scheme = "other"
+from   = ["u_pll_ctrl.settings_q"]
+to     = ["u_unit0.scan_in"]
+reason = "scan path, used only in shift mode on one clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.core_request_q", "u_apb.ref_request_q", "u_apb_core.ack_q", "u_pll_ctrl.ack_q", "u_pll.lock"]
+reason = "request and acknowledge toggles of the register handshakes, and the PLL lock, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_core_reset_apb_sync.stage1", "u_clock_reset.u_core_reset_apb_sync.stage2", "u_clock_reset.u_core_reset_sync.stage1", "u_clock_reset.u_core_reset_sync.stage2"]
+reason = "core reset, asserted asynchronously and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_clock_reset.u_apb_reset_sync.stage1", "u_clock_reset.u_apb_reset_sync.stage2", "u_clock_reset.u_ref_reset_sync.stage1", "u_clock_reset.u_ref_reset_sync.stage2"]
+reason = "APB reset, asserted asynchronously and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.apb_running_q", "u_pll.lock"]
+reason = "the reference domain leaves reset once the APB domain runs, and the core once lock is seen, each through a reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_addr"]
+reason = "an APB access is held while its request toggle crosses; the core and reference registers take it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pll_ctrl.settings_q", "u_apb_core.rsp_err_q", "u_apb_core.rsp_rdata_q"]
+reason = "read data and errors are held while the acknowledge toggle crosses; the APB side takes them on the synchronized toggle"
+
+# ----------------------------------------------------------------------------
+# Registers that synthesis merged
+# ----------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_sched.*"]
+reason    = "synthesis merges and re-encodes registers in the scheduler (144 RTL registers have no partner), which the register pairing cannot follow; the tool layer's equivalence proof (make equiv-bba_tile) shows the synthesized top equal to the RTL, and the equivalence check the final netlist equal to the synthesized one"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_out*", "u_unit*/scan_in*"]
+hold   = { scan_en = 0, "u_unit*/scan_in[0]" = 0 }
+ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement, so the RTL ties scan_out and the units' scan inputs low"
 
