@@ -32,7 +32,8 @@ test:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: test place-stream_unit equiv-stream_unit early-stream_unit early-bba_tile check-floorplan check-vt
+ci: test place-stream_unit equiv-stream_unit early-stream_unit early-bba_tile check-floorplan check-vt \
+    check-bumps-case flat-timing-case
 
 # SLVT share of the placed unit and the synthesized top; the bad case must fail
 check-vt: place-stream_unit synth-bba_tile

@@ -135,6 +135,116 @@ of its own.
      -
      - mac_rate_pct 99.01, mutants 27 of 30
      - b1_bench.rst
+   * - U2
+     - 9f9d186
+     - stream_unit
+     - GDS, whole sign-off
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 13,036 logic, mutants 27 of 30
+     - u2_unit_signoff.rst
+   * - U3
+     - 60a10b4
+     - stream_unit
+     - GDS, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 13,036 logic
+     - u3_unit_signoff.rst
+   * - T2
+     - 504ea82
+     - bba_tile
+     - GDS
+     - +18.8
+     - 0
+     - +13.2
+     - 0
+     - 0 router markers
+     - 89,045 placed, 71%
+     - t2_top_route.rst
+   * - T3
+     - a922a8a
+     - bba_tile
+     - GDS
+     - +20.2
+     - 0
+     - -39.5 shift (SS)
+     - 0
+     - 0 router markers
+     - 90,921 placed, 72%
+     - t3_top_shift.rst
+   * - T4
+     - cdc35c9
+     - bba_tile
+     - GDS
+     - +19.2
+     - 0
+     - -50.8 shift (SS)
+     - 0
+     - 0 router markers
+     - 90,335 placed, 72%
+     - t3_top_shift.rst
+   * - T5
+     - 712f336
+     - bba_tile
+     - GDS, ECO
+     - +21.2
+     - 0
+     - +13.6 shift, +16.1 func
+     - 0
+     - 0 router markers
+     - 90,779 placed, 72%
+     - t3_top_shift.rst
+   * - F1-F3
+     - da59601
+     - both, flat
+     - flat timing
+     - +22.2
+     - 0
+     - -296 to -53 shift
+     -
+     -
+     -
+     - t3_top_shift.rst
+   * - F4
+     - fc62d89
+     - both, flat
+     - flat timing, PASS
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - f4_flat_timing.rst
+   * - B2
+     - 64d0e66
+     - both
+     - testbench and mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30 tile, 27 of 30 unit
+     - b2_bench_mutants.rst
+   * - V2
+     - 712f336
+     - bba_tile
+     - whole sign-off, FAIL
+     - +43.0
+     - 0
+     - +12.5 (FF)
+     - 0
+     - DRC 38,916 markers, router 0
+     - 56,281 logic
+     - v2_top_signoff.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

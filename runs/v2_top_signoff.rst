@@ -1,0 +1,83 @@
+.. ============================================================================
+.. v2_top_signoff.rst  First whole sign-off run of the top level
+.. ============================================================================
+
+=========================================
+Run V2: Top Level, Whole Sign-off
+=========================================
+
+The sign-off command ran whole, in both modes, on layout T5 of the top level, with the
+streaming unit's views and its passing run U3. The run took close to two hours at the
+top, of which the DRC deck took 65 minutes on 314 of the die's 1,568 windows. The
+verdict was SIGNOFF FAIL. Table 1 lists the checks that failed and what became of
+each.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 4844 s
+   PASS  lvs          7 of 7 items passed, 2081 s
+   FAIL  drc          3 of 6 items passed, 3909 s
+         fail rule/M6.W.2: 569 of 'Max. vertical width of M6 : 640nm' at (101.17, 151.08) ...
+         fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 ...' at (41.01, 139.72)
+         fail rule/V6.S.1-2-3: 38346 of 'Min. spacing between V6 : 45nm' at (106.41, 155.74) ...
+   FAIL  gatesim      12 of 24 items passed, 814 s
+         fail synth/test=workload: fails from seed3: %Error: unit_addr_gen.sv:147: Assertion failed ...
+   FAIL  crossings    1 of 2 items passed, 828 s
+   FAIL  equiv        5 of 6 items passed, 540 s
+   FAIL  rtl          4 of 6 items passed, 1085 s
+   OPEN  size         1 of 2 items passed, 82 s
+
+.. list-table:: Table 1. Failed checks of run V2
+   :header-rows: 1
+
+   * - Check
+     - Cause
+     - Since
+   * - drc
+     - The via stacks from the M8 straps down to the M5 straps leave 1.6 um pads and
+       the default cut arrays on M6 and M7.
+     - open: the grid needs a cut pitch and narrower pads on those connections, then a
+       new layout
+   * - gatesim
+     - The synthesized netlist's runs from random start 3 stop at time 0 on an
+       assertion in a unit's address generator, before any reset has reached the unit.
+       Every run of the final netlist passes from every start.
+     - open
+   * - crossings
+     - The configuration listed none of the top's 141 crossings.
+     - entries added; the check passes alone on the same layout (partial run
+       top_fix1, 9 of 9)
+   * - equiv
+     - The units' scan inputs, rewired by scan after synthesis, were compared.
+     - held at 0; the check passes alone (partial run top_fix2, 6 of 6)
+   * - rtl
+     - The scheduler's registers, which synthesis merges and re-encodes, were paired
+       one to one.
+     - listed under retimed; the check passes alone (top_fix2, 7 of 7; 3,021 of 25,742
+       compare points rest on 20,000 random cycles)
+   * - size
+     - 56,281 logic cells against the bar of 54,000.
+     - open, pending since run S4
+
+.. list-table:: Table 2. Figures of run V2
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Target
+   * - Setup slack, worst corner (the top's own paths, units by their views)
+     - +43.0 ps (func, SS); +6,101 ps (shift, SS)
+     - at least 0
+   * - Hold slack, worst corner
+     - +12.5 ps (func and shift, FF)
+     - at least 0
+   * - Router markers, LVS
+     - 0, clean
+     - 0
+   * - Testbench, coverage and mutants
+     - 12 of 12 runs, coverage passed, mutants passed
+     - pass
+
+The bench, mutant and coverage checks ran on the testbench as it stood while its two
+new bank_conflict cases were being written; the later partial runs of the bench and
+mutant checks on the committed bench passed (28 of 30 and 20 of 20 in the tile's draw).
