@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PLL
 # Core grid
 # ----------------------------------------------------------------------------
 
-# One M9 strap of each rail every 20 um, so that bumps 40 um apart land on
-# every other one. The rails of the top's own rows reach the M8 straps over
+# One M9 strap of each rail every 20 um, under a bump array of the same
+# pitch for each rail. The rails of the top's own rows reach the M8 straps over
 # M5 straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
