@@ -132,4 +132,6 @@ wires against the M6 tracks over the rows, the eight-cycle read path, the PLL re
 transition and the settings interface, and found them to hold. The SRAM stages are
 budgeted at 1.4 times the typical view, since the kit's cells are about 1.4 times
 slower at SS than at TT, more than the 10% derate applied to a typical-only view.
-The first bump pitch is to be confirmed by the first IR run.
+The first bump pitch was to be confirmed by the first IR run. That run (on layout T2)
+found 2.5% of drop on VDD and 4.9% on VSS against 1.5% with each rail's bumps 40 um
+apart, and the pitch was halved to 20 um.
