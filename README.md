@@ -8,59 +8,69 @@ complex MAC lanes and five 256x64 SRAMs each) run the kernels around the top lev
 (`bba_tile`: scheduler, 9x8 read and write crossbars, ring-buffer writer, egress
 reader, APB registers and the PLL).
 
-![Placed top level](runs/bba_tile_place.png)
+![Routed top level](runs/bba_tile_small.png)
 
-The design is **not signed off**. Both levels are specified, modelled, written,
-tested, synthesized and placed at full size. The streaming unit is routed to GDS;
-its whole sign-off run passed 25 checks and failed two, gate-level simulation (fixed
-since, and passed when run again alone) and the unit's own mutant draw, which stays
-open. The top level has not yet been routed. The figures below come from the
-runs in [runs/](runs/runs.rst), each at the commit named.
+The design is **not signed off**. Both levels are laid out to GDS at full size. The
+streaming unit is signed off (SIGNOFF PASS, run U3). The top level's first whole
+sign-off run (V2) failed: its timing, LVS, routing, power and electrical checks
+passed, and its DRC failed on the power grid's via stacks and its IR drop on VDD. The figures come from the
+runs in [runs/](runs/runs.rst), each at the commit named; layout figures at the top
+are those of layout T5, built at commit 712f336. The project's own checks where the
+sign-off command measures nothing (flat timing, the clock across both levels, scan
+shift, the four-state reset check, the floorplan and Vt share) are named as such.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, extracted, both modes, SS/TT/FF) | U1 | 2fc536a |
-| Clock, bba_tile, placed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.7 ps, TNS 0 (ideal clocks) | P3 | 2fc536a |
-| Clock, flat across both levels | setup and hold met | not run (open) | | |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | B1 | 2fc536a |
-| Testbench | every run passes | 12 of 12 runs pass | B1 | 2fc536a |
-| Mutants, bba_tile draw | 85% and 70% | 27 of 30, 19 of 20 | B1 | 2fc536a |
-| Mutants, stream_unit draw | 85% and 70% | 21 of 30 (open) | U1 | 2fc536a |
-| Coverage, lines and branches | 90% | passed at the unit level | U1 | 2fc536a |
-| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,031 logic cells | U1 | 2fc536a |
-| Cells, bba_tile own | 18,000 planned, 54,000 bar | 56,274 logic cells (open) | S4 | 7c939af |
-| SLVT share | at most 28% | 8.6% unit, 3.6% top | U1, P3 | 2fc536a |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes | U3 | 60a10b4 |
+| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF FAIL: DRC (via stacks of the grid), IR drop on VDD, and a gate-level run from one random start; crossings, equivalence and register pairing failed on configuration and pass alone since (top_fix1, top_fix2); size open | V2 | 712f336 |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U3 | 60a10b4 |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +43.0 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the top's own paths) | V2 | 712f336 |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +16.3 ps (SS), +7.1 ps (FF) | F4 | fc62d89 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 482.4 ps (SS), 298.4 ps (FF) | F4 | fc62d89 |
+| Clock skew across both levels | at most 100 ps | 53.2 ps (SS), 33.6 ps (FF) at flops and SRAMs | F4 | fc62d89 |
+| Spread at the unit clock pins | 25 ps | 15.8 ps | F4 | fc62d89 |
+| Forwarded clock core_clk_out | offset stated for integration | -13.9 ps from the register mean (SS), 26.4 ps slack on its check | T5 | fc62d89 |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U3, V2 | 60a10b4 |
+| Testbench | every run passes | 12 of 12 runs pass | V2 | 712f336 |
+| Coverage, lines and branches | 90% | passed in V2; 98.5% of lines and 97.8% of branches in a partial run on the same RTL | V2 | 5e53c39 |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, control draw passed | U3 | 60a10b4 |
+| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20 (partial run on the committed bench) | B2 | 64d0e66 |
+| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,036 logic cells | U3 | 60a10b4 |
+| Cells, bba_tile own | 18,000 planned, 54,000 bar | 56,281 logic cells (open) | V2 | 712f336 |
+| SLVT share | at most 28% | 8.6% unit, 8.4% top (placed and routed cells) | U1, T5 | 712f336 |
 | Unit utilization | 54% | 56.5% (cells, taps and macros) | U1 | 2fc536a |
 | Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | P2 | 4ba9da8 |
 | Channels between units | at most 12 um | 11.988 um | P2 | 4ba9da8 |
 | Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | B1 | 2fc536a |
-| Unit clock insertion and skew | 200 ps and 40 ps (unit share) | 151 ps and 13 ps | U1 | 2fc536a |
-| Clock insertion and skew across both levels | 600 ps and 100 ps | not measured (open) | | |
-| IR drop, unit | 0.5% | 0.23% | U1 | 2fc536a |
-| IR drop, top | 1.5% | not run (open) | | |
-| DRC and LVS, unit | clean | clean, 0 router markers | U1 | 2fc536a |
+| IR drop, unit | 0.5% | 0.23% | U3 | 60a10b4 |
+| IR drop, top, fed at the bumps | 1.5% | VDD 2.08% (open; VSS still running when this was written) | V2 | 712f336 |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers | U3 | 60a10b4 |
+| DRC, LVS and routing, top | clean | LVS clean, 0 router markers; DRC fails: 569 M6.W.2, 38,346 V6.S.1-2-3 and 1 V0.M1.AUX.3 markers (open) | V2 | 712f336 |
 | Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (placed netlists) | P2 | 7addbf6 |
 | No control output unknown after reset | passes | passes | | 7c939af |
 
 ## Use
 
-The project needs the machine's sign-off command `signoff`, the tools named in
-[tools/README.rst](tools/README.rst) (synthesis, place and route, simulation and
-equivalence), OpenROAD, Verilator and the ASAP7 platform of OpenROAD-flow-scripts.
-The test command, which CI runs, is:
+The project needs the machine's sign-off command `signoff`, which is its sign-off, the
+tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route,
+simulation and equivalence), OpenROAD's `sta`, Verilator, KLayout and the ASAP7
+platform of OpenROAD-flow-scripts. The test command, which CI runs, is:
 
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, synthesizes both
-levels, places the streaming unit, proves its placed netlist equal to the RTL, runs the early
-sign-off of both levels and checks the floorplan and scan targets. Other targets:
+levels, places the streaming unit, proves its placed netlist equal to the RTL, runs the
+early sign-off of both levels, checks the floorplan and scan targets, and shows the
+bump generator and the flat timing script failing on their bad cases. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make test` | testbench runs through the sign-off command |
-| `make place-bba_tile` | the unit to GDS and its views, then the top to placement |
+| `make final-bba_tile` | the unit to GDS and its views, then the top to GDS |
+| `make handoff-stream_unit` | the unit's hand-off views with the PLL's, under build/handoff |
+| `make flat-timing` | flat timing and the clock tree across both levels (its failing cases first) |
 | `make model` | model checks of the scheduler protocol (needs the Debian package rumur) |
 | `make signoff` | every level to GDS and the whole sign-off, one level at a time |
 
@@ -73,30 +83,44 @@ sign-off of both levels and checks the floorplan and scan targets. Other targets
 | tb/ | self-checking top-level testbench |
 | formal/ | Murphi models of the scheduler protocol |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, power grid, scan, placement and later stages, by level |
+| flow/ | floorplan, power grid, scan, clock trunks, placement, routing and the ECO stage, by level |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | views/pll/ | LEF, Liberty and model of the PLL |
-| signoff/ | sign-off configurations, locked limits, open items |
-| doc/ | specification, interface, floorplan, constraints, review |
-| scripts/ | the project's own checks and the layout picture |
+| signoff/ | sign-off configurations, locked limits, bump feed points, open items |
+| doc/ | plan, interface, floorplan, constraints, review, integration notes |
+| scripts/ | the project's own checks, the bump feed points and the layout picture |
 | runs/ | run table, run records and pictures |
 
 ## Closed and open
 
-Closed: the specification and interface, the review table, the scheduler protocol
+The RTL is frozen at commit d2624e6 (doc/plan.rst, section 8). Both levels were laid
+out from it.
+
+Closed: the specification, interface and review table, the scheduler protocol
 models, the RTL of both levels, the testbench with its twelve runs, constraints by
-mode, synthesis and placement of both levels at full size with scan and clock
-gating, the early sign-off of both levels, and the streaming unit's layout to GDS
-with clean routing, DRC, LVS, timing, clocks, IR drop, power, equivalence,
-gate-level simulation and coverage.
+mode, the streaming unit's layout and sign-off (SIGNOFF PASS), the top level's layout
+to GDS with no router marker and its timing in both modes at SS, TT and FF, flat
+timing across both levels, clock insertion and skew across both levels, the
+forwarded clock's offset, and the unit's hand-off views.
 
 Open, each listed in signoff/pending with its figure and cause:
 
-- the top level's cells exceed the size bar (56,274 against 54,000 logic cells);
-- the unit's own mutant draw (21 of 30) needs sharper tests;
-- the top level's clock tree, routing, GDS and whole sign-off (a trial reached
-  detailed routing with 49 markers, run T1);
-- flat timing across both levels, clock insertion and skew across both levels,
-  the top's IR drop, and the offset of the forwarded clock core_clk_out.
+- the top level's cells exceed the size bar (56,281 against 54,000 logic cells);
+- the top level's DRC: the grid's via stacks from M8 down to M5 leave 1.6 um pads and
+  default cut arrays on M6 and M7 (run V2);
+- the top level's gate-level run of the synthesized netlist from one random start,
+  which stops at time 0 on a unit assertion before any reset has reached the unit;
+- crossings, equivalence and register pairing at the top failed in run V2 on the
+  configuration alone, and pass in partial runs on the same layout since; the next
+  whole run must show it;
+- the top's IR drop fed at the bumps, against 1.5%: 2.5% on VDD and 4.9% on VSS with
+  bumps 40 um apart (layout T2), and 2.08% on VDD with bumps 20 um apart (run V2),
+  worst at the south units' centres, where the check takes each unit's current.
 
-The RTL is not frozen yet.
+Weaknesses found and not yet answered: three mutants survive in the unit's own draw
+and are argued or proved equivalent (a last-product flag stuck high, the address
+generator's reset value, a coefficient modulo field of zero), one in the tile's draw
+only moves a round-robin pointer by a cycle; the top's own LEF abstract and Liberty
+views are not built; flat timing uses one extraction corner for SS and FF, as the
+flow's reports do; the last layout of the top (T5) was built before a comment-only
+change to its grid script.
