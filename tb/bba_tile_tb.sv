@@ -609,7 +609,7 @@ module bba_tile_tb;
   endtask
 
   // ==========================================================================
-  // Bench helpers
+  // Bench tasks
   // ==========================================================================
 
   task automatic wait_ticks(int count);
@@ -2375,7 +2375,7 @@ module bba_tile_tb;
   endtask
 
   // ==========================================================================
-  // Reset helpers
+  // Reset tasks
   // ==========================================================================
 
   // 16 antennas at full rate, antennas 0 to 3 also read by egress
