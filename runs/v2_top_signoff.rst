@@ -7,10 +7,13 @@ Run V2: Top Level, Whole Sign-off
 =========================================
 
 The sign-off command ran whole, in both modes, on layout T5 of the top level, with the
-streaming unit's views and its passing run U3. The run took close to two hours at the
-top, of which the DRC deck took 65 minutes on 314 of the die's 1,568 windows. The
-verdict was SIGNOFF FAIL. Table 1 lists the checks that failed and what became of
-each.
+streaming unit's views and its passing run U3. The DRC deck alone took 65 minutes on
+314 of the die's 1,568 windows. After two hours and twenty minutes 22 checks had
+reported, and the run was still in the IR drop of VSS and VDD_PLL and in the timing
+audits of the shift mode, so routing, clocks, sdc, constrained, exceptions, levels,
+goals and record had not reported when the session ended, and the run ended with it.
+It has no verdict line. Its failed checks alone make it a SIGNOFF FAIL. Table 1 lists
+them and what became of each.
 
 .. code-block:: text
 
@@ -58,6 +61,11 @@ each.
    * - size
      - 56,281 logic cells against the bar of 54,000.
      - open, pending since run S4
+   * - ir (VDD; VSS and VDD_PLL unfinished)
+     - 2.08% on VDD (14.6 mV) against 1.5%, worst at the four south units' centres,
+       where the check takes each unit's current at one point; 10.6 mV or less
+       elsewhere.
+     - open
 
 .. list-table:: Table 2. Figures of run V2
    :header-rows: 1

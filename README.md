@@ -12,8 +12,9 @@ reader, APB registers and the PLL).
 
 The design is **not signed off**. Both levels are laid out to GDS at full size. The
 streaming unit is signed off (SIGNOFF PASS, run U3). The top level's first whole
-sign-off run (V2) failed: its timing, LVS, routing, power and electrical checks
-passed, and its DRC failed on the power grid's via stacks and its IR drop on VDD. The figures come from the
+sign-off run (V2) failed: its timing, LVS, power and electrical checks passed, its DRC
+failed on the power grid's via stacks and its IR drop on VDD, and eight of its checks
+had not reported when the session ended (run V2's record lists them). The figures come from the
 runs in [runs/](runs/runs.rst), each at the commit named; layout figures at the top
 are those of layout T5, built at commit 712f336. The project's own checks where the
 sign-off command measures nothing (flat timing, the clock across both levels, scan
@@ -45,9 +46,9 @@ shift, the four-state reset check, the floorplan and Vt share) are named as such
 | Channels between units | at most 12 um | 11.988 um | P2 | 4ba9da8 |
 | Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | B1 | 2fc536a |
 | IR drop, unit | 0.5% | 0.23% | U3 | 60a10b4 |
-| IR drop, top, fed at the bumps | 1.5% | VDD 2.08% (open; VSS still running when this was written) | V2 | 712f336 |
+| IR drop, top, fed at the bumps | 1.5% | VDD 2.08% (open); VSS and VDD_PLL unfinished when the session ended | V2 | 712f336 |
 | DRC, LVS and routing, unit | clean | clean, 0 router markers | U3 | 60a10b4 |
-| DRC, LVS and routing, top | clean | LVS clean, 0 router markers; DRC fails: 569 M6.W.2, 38,346 V6.S.1-2-3 and 1 V0.M1.AUX.3 markers (open) | V2 | 712f336 |
+| DRC, LVS and routing, top | clean | LVS clean, 0 router markers in the flow (the sign-off routing check unfinished); DRC fails: 569 M6.W.2, 38,346 V6.S.1-2-3 and 1 V0.M1.AUX.3 markers (open) | V2 | 712f336 |
 | Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (placed netlists) | P2 | 7addbf6 |
 | No control output unknown after reset | passes | passes | | 7c939af |
 
@@ -113,6 +114,8 @@ Open, each listed in signoff/pending with its figure and cause:
 - crossings, equivalence and register pairing at the top failed in run V2 on the
   configuration alone, and pass in partial runs on the same layout since; the next
   whole run must show it;
+- run V2's routing, clocks, sdc, constrained, exceptions, levels, goals and record
+  checks, and its IR drop on VSS and VDD_PLL, had not reported when the session ended;
 - the top's IR drop fed at the bumps, against 1.5%: 2.5% on VDD and 4.9% on VSS with
   bumps 40 um apart (layout T2), and 2.08% on VDD with bumps 20 um apart (run V2),
   worst at the south units' centres, where the check takes each unit's current.
