@@ -8,10 +8,10 @@ Run V2: Top Level, Whole Sign-off
 
 The sign-off command ran whole, in both modes, on layout T5 of the top level, with the
 streaming unit's views and its passing run U3. The DRC deck alone took 65 minutes on
-314 of the die's 1,568 windows. After two hours and twenty minutes 22 checks had
-reported, and the run was still in the IR drop of VSS and VDD_PLL and in the timing
-audits of the shift mode, so routing, clocks, sdc, constrained, exceptions, levels,
-goals and record had not reported when the session ended, and the run ended with it.
+314 of the die's 1,568 windows. After two hours and forty minutes 26 checks had
+reported (clocks, sdc, constrained and exceptions passed last, at 9,547 s), and the
+run was still in the IR drop of VSS and VDD_PLL, so routing, levels, goals and record
+had not reported when the session ended, and the run ended with it.
 It has no verdict line. Its failed checks alone make it a SIGNOFF FAIL. Table 1 lists
 them and what became of each.
 

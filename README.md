@@ -12,8 +12,8 @@ reader, APB registers and the PLL).
 
 The design is **not signed off**. Both levels are laid out to GDS at full size. The
 streaming unit is signed off (SIGNOFF PASS, run U3). The top level's first whole
-sign-off run (V2) failed: its timing, LVS, power and electrical checks passed, its DRC
-failed on the power grid's via stacks and its IR drop on VDD, and eight of its checks
+sign-off run (V2) failed: its timing, clocks, constraints, LVS, power and electrical checks passed, its DRC
+failed on the power grid's via stacks and its IR drop on VDD, and four of its checks
 had not reported when the session ended (run V2's record lists them). The figures come from the
 runs in [runs/](runs/runs.rst), each at the commit named; layout figures at the top
 are those of layout T5, built at commit 712f336. The project's own checks where the
@@ -114,8 +114,8 @@ Open, each listed in signoff/pending with its figure and cause:
 - crossings, equivalence and register pairing at the top failed in run V2 on the
   configuration alone, and pass in partial runs on the same layout since; the next
   whole run must show it;
-- run V2's routing, clocks, sdc, constrained, exceptions, levels, goals and record
-  checks, and its IR drop on VSS and VDD_PLL, had not reported when the session ended;
+- run V2's routing, levels, goals and record checks, and its IR drop on VSS and
+  VDD_PLL, had not reported when the session ended;
 - the top's IR drop fed at the bumps, against 1.5%: 2.5% on VDD and 4.9% on VSS with
   bumps 40 um apart (layout T2), and 2.08% on VDD with bumps 20 um apart (run V2),
   worst at the south units' centres, where the check takes each unit's current.
