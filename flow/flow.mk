@@ -14,7 +14,8 @@ export PLATFORM_DIR
 
 .PHONY: floorplan-stream_unit place-stream_unit cts-stream_unit route-stream_unit \
         final-stream_unit views-stream_unit handoff-stream_unit picture-stream_unit \
-        floorplan-bba_tile place-bba_tile cts-bba_tile route-bba_tile final-bba_tile picture-bba_tile \
+        floorplan-bba_tile place-bba_tile cts-bba_tile route-bba_tile final-bba_tile views-bba_tile \
+        handoff-bba_tile picture-bba_tile \
         check-floorplan check-floorplan-stream_unit check-floorplan-bba_tile check-floorplan-case
 
 # ----------------------------------------------------------------------------
@@ -207,11 +208,68 @@ $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_
 $(TOP_DIR)/6_final.gds: $(call stamps,$(TOP_DIR)/6_final.def $(UNIT_DIR)/6_final.gds $(GDS_SCRIPTS))
 	$(call merge_gds,$(TOP_DIR),bba_tile,$(KIT_LEFS) $(TOP_LEFS),$(CELL_GDS) $(UNIT_DIR)/6_final.gds,fakeram_256x64|bba_pll)
 
+# The views are timed from the functional constraints less their port
+# drivers. They are derived here rather than kept as a second file beside
+# func.sdc, which would have to be kept in step by hand
+TOP_VIEWS      := $(TOP_DIR)/views
+TOP_VIEW_SDC   := $(TOP_VIEWS)/func_views.sdc
+PLL_TT_FF_LIBS := $(foreach corner,tt ff,$(subst _ss.lib,_$(corner).lib,$(PLL_LIB)))
+
+$(TOP_VIEW_SDC): $(call stamps,$(TOP_SDC))
+	@mkdir -p $(dir $@)
+	grep -v -E '^[[:space:]]*set_driving_cell' $(TOP_SDC) > $@.new
+	! grep -n set_driving_cell $@.new
+	mv $@.new $@
+
+# one session a corner from the routed top, so that no view takes another
+# corner's delays
+$(TOP_VIEWS)/bba_tile_%.lib: \
+    $(call stamps,$(TOP_SETUP) $(PLL_TT_FF_LIBS) $(TOP_VIEW_SDC) flow/bba_tile/abstract.tcl $(TOP_DIR)/6_final.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV) CORNER=$(shell echo $* | tr a-z A-Z) \
+	  ABSTRACT_DIR=$(TOP_VIEWS) VIEW_SDC_FILE=$(TOP_VIEW_SDC),flow/bba_tile/abstract.tcl,views_$*)
+
+$(TOP_VIEWS)/bba_tile.lef: $(TOP_VIEWS)/bba_tile_ss.lib
+
+$(TOP_VIEWS)/bba_tile.v: $(TOP_DIR)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_VIEWS)/bba_tile.spef: $(TOP_DIR)/6_final.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP_VIEWS)/bba_tile.sdc: $(call stamps,$(TOP_SETUP) flow/bba_tile/handoff.tcl $(TOP_DIR)/6_final.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV) HANDOFF_SDC=$@,flow/bba_tile/handoff.tcl,handoff_sdc)
+
+$(BUILD)/handoff/bba_tile/%: $(TOP_VIEWS)/%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The LEF comes out of the SS session, which make sees only through the SS
+# view. Without that view as an input, a new LEF is copied one call late
+$(BUILD)/handoff/bba_tile/bba_tile.lef: $(TOP_VIEWS)/bba_tile.lef $(TOP_VIEWS)/bba_tile_ss.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The GDS is not copied. The hand-off names it by a relative link
+$(BUILD)/handoff/bba_tile/bba_tile.gds: $(TOP_DIR)/6_final.gds
+	@mkdir -p $(dir $@)
+	ln -sfn $$(realpath --relative-to=$(dir $@) $<) $@
+
+# The top's netlist and SPEF hold the unit and the PLL as blocks, so their
+# views go with it
+HANDOFF_TOP := $(addprefix $(BUILD)/handoff/bba_tile/,bba_tile.lef bba_tile_ss.lib bba_tile_tt.lib \
+               bba_tile_ff.lib bba_tile.v bba_tile.spef bba_tile.sdc bba_tile.gds)
+
+handoff-bba_tile: $(HANDOFF_TOP) $(HANDOFF_UNIT) $(HANDOFF_PLL)
+
 floorplan-bba_tile: $(TOP_DIR)/2_floorplan.odb
 place-bba_tile: $(TOP_DIR)/3_place.odb
 cts-bba_tile: $(TOP_DIR)/4_cts.odb
 route-bba_tile: $(TOP_DIR)/5_route.odb
 final-bba_tile: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+views-bba_tile: $(TOP_VIEWS)/bba_tile.lef $(TOP_VIEWS)/bba_tile_ss.lib \
+                $(TOP_VIEWS)/bba_tile_tt.lib $(TOP_VIEWS)/bba_tile_ff.lib
 
 # ----------------------------------------------------------------------------
 # Pictures and floorplan checks
