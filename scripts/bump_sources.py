@@ -5,9 +5,11 @@
 """Writes the sign-off power sources of the top from its M9 straps.
 
 Each rail's bumps stand 20 um apart in both directions on the M9 straps of
-that rail, and the VDD and VSS arrays are offset by half a pitch. A bump pad
-is 16 um across, so each bump feeds its strap at points 2 um apart over the
-16 um under the pad. VDD_PLL has two bumps of its own, one on each of its
+that rail, and the VDD and VSS arrays are offset by half a pitch, so that a
+VDD bump and its nearest VSS bump stand 10.8 um apart. A bump pad is 8 um
+across, so each bump feeds its strap at points 2 um apart over the 8 um
+under the pad. The ground array runs on over the PLL, whose own VSS straps
+lie on its tracks. VDD_PLL has two bumps of its own, one on each of its
 straps, at the middle of the strap.
 """
 
@@ -18,7 +20,7 @@ import sys
 # The first plan's 40 um left 2.5% of drop on VDD and 4.9% on VSS against
 # 1.5% (run T2), so the pitch is halved
 BUMP_PITCH = 20.0
-PAD = 16.0
+PAD = 8.0
 STEP = 2.0
 
 
@@ -68,19 +70,19 @@ def pad_points(x, centre, y0, y1):
 
 
 def rail_points(straps, first_row):
-    straps = sorted(straps)
-    strap_pitch = straps[1][0] - straps[0][0] if len(straps) > 1 else BUMP_PITCH
+    columns = sorted({x for x, _, _ in straps})
+    strap_pitch = columns[1] - columns[0] if len(columns) > 1 else BUMP_PITCH
     every = max(1, round(BUMP_PITCH / strap_pitch))
+    bumped = set(columns[::every])
     points = []
-    for index, (x, y0, y1) in enumerate(straps):
-        if index % every:
+    for x, y0, y1 in sorted(straps):
+        if x not in bumped:
             continue
         row = first_row
-        while row < y1:
-            if row >= y0:
-                points.extend(pad_points(x, row, y0, y1))
+        while row < y1 + PAD / 2:
+            points.extend(pad_points(x, row, y0, y1))
             row += BUMP_PITCH
-    return points
+    return list(dict.fromkeys(points))
 
 
 def main():
@@ -96,12 +98,9 @@ def main():
     if len(straps["VDD_PLL"]) != 2:
         raise SystemExit(f"{args.def_file}: expected two VDD_PLL straps, found {len(straps['VDD_PLL'])}")
 
-    # The PLL's own VSS straps are short, and take no bump of the array
-    height = max(y1 for _, _, y1 in straps["VDD"])
-    mesh_ground = [strap for strap in straps["VSS"] if strap[2] - strap[1] > 0.5 * height]
     sources = {
         "VDD": rail_points(straps["VDD"], BUMP_PITCH / 2),
-        "VSS": rail_points(mesh_ground, BUMP_PITCH),
+        "VSS": rail_points(straps["VSS"], BUMP_PITCH),
         "VDD_PLL": [point for x, y0, y1 in straps["VDD_PLL"] for point in pad_points(x, (y0 + y1) / 2, y0, y1)],
     }
 

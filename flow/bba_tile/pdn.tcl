@@ -12,20 +12,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PLL
 # Core grid
 # ----------------------------------------------------------------------------
 
-# One M9 strap of each rail every 20 um, under a bump array of the same
-# pitch for each rail. The rails of the top's own rows reach the M8 straps over
+# One M9 strap of each rail every 10 um, under a bump array of 20 um for
+# each rail. M8 straps of each rail come every 10 um. The VDD straps run
+# along the south edges of the units, and the VSS straps 4.2 um above them
+# along the north edges, so each unit strap has a via stack at one end
+# for each supply. The rails of the top's own rows reach the M8 straps over
 # M5 straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 10.0 \
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.6 -pitch 10.0 -offset 0.0 \
   -nets {VDD VSS} -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 10.0 \
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 10.0 -offset 10.0 \
   -nets {VDD VSS} -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+
+# Stacks from M8 to M5 hold eight rows of cuts at 80 nm, because the rules
+# want 45 nm between V6 cuts and no M6 pad taller than 640 nm
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -35,7 +41,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # via stacks from the mesh down to each unit's M5 straps
 define_pdn_grid -name units -macro -cells $unit_master -voltage_domains CORE \
   -orient $unit_orientations -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid units -layers {M5 M8}
+add_pdn_connect -grid units -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
 # ----------------------------------------------------------------------------
 # PLL
