@@ -9,7 +9,7 @@ LEVELS      := stream_unit bba_tile
 THREADS     ?= 4
 
 .PHONY: all test ci model signoff signoff-stream_unit signoff-bba_tile check-bumps check-bumps-case \
-        early-stream_unit early-bba_tile check-floorplan check-vt views clean
+        early-stream_unit early-bba_tile check-floorplan check-vt clean
 
 all: place-bba_tile
 
@@ -77,7 +77,7 @@ flat-timing-case:
 # Sign-off, one level at a time
 # ----------------------------------------------------------------------------
 
-signoff: signoff-stream_unit signoff-bba_tile
+signoff: signoff-stream_unit signoff-bba_tile handoff-bba_tile
 
 signoff-stream_unit: final-stream_unit views-stream_unit handoff-stream_unit
 	signoff run signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit

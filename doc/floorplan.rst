@@ -316,10 +316,25 @@ reference pin, for its 25 ps transition limit.
 --------------
 
 The top has a mesh of M8 and M9 straps over the whole die, whose M9 straps take the bump
-array. Each rail has an M9 strap every 20, and each rail's bumps stand 20 apart on its
-straps, the two arrays offset by half a pitch. The first plan's 40 left 2.5% of drop on
-VDD and 4.9% on VSS against 1.5% (run T2), since M9 is thin. The units are fed by via stacks from M8 down to their M5 straps, and the top's
-own rows by M5 straps joined to the M8 straps. Table 6 gives the grid.
+array. Each rail's bumps stand 20 apart on every other M9 strap of the rail, the two
+arrays offset by half a pitch, so that a VDD bump and the nearest VSS bump stand 10.8
+apart. A bump pad is taken as 8 across. The first plan's 40 left 2.5% of drop on VDD
+and 4.9% on VSS against 1.5% (run T2), since M9 is thin. The units are fed by via stacks
+from M8 down to their M5 straps, and the top's own rows by M5 straps joined to the M8
+straps. Table 6 gives the grid.
+
+The drop analysis of sign-off takes each unit's current at the two ends and the middle
+of each of its M5 supply straps. In run V2, with M8 straps 20 apart, the south row's
+ends and middles lay up to 10 from the nearest stack, and 10 of M5 at 0.12 carries the
+whole strap's current, so VDD dropped 2.08%. The M8 straps now come every 10 for each
+rail: the VDD straps cross the south edge of every unit and the VSS straps, 4.2 above
+them, its north edge, since the units are 104.22 high and both rows start on the same
+phase of the 10 pitch. M8 straps of different nets stand at least 2.6 apart, because
+the grid generator drops straps closer than about 1.9 and the rules want 1.0 beside a
+1.6 strap. Each stack from M8 to M5 holds eight rows of cuts at a pitch of 80 nm,
+because the rules want 45 nm between V6 cuts and no M6 shape taller than 640 nm. Run
+V2's stacks, with 1.57 high M6 pads and V6 cuts 34 nm apart, broke both rules (569 and
+38,346 markers).
 
 .. list-table:: Table 6. Top power grid
    :header-rows: 1
@@ -339,11 +354,11 @@ own rows by M5 straps joined to the M8 straps. Table 6 gives the grid.
      - M2 rails and M8
    * - M8
      - 1.6
-     - 20 (VDD and VSS 2.4 apart)
+     - 10 (VSS 4.2 above VDD)
      - M5 straps, unit M5 pins, M9
    * - M9
      - 1.6
-     - 20 (VDD and VSS 2.4 apart)
+     - 10 (VSS 4.0 right of VDD)
      - M8, bumps
 
 The mesh stops 1.08 short of the PLL. Over the PLL, two M9 straps of VDD_PLL at x = 5.08

@@ -11,8 +11,9 @@ Baseband Accelerator Tile: Integration
 
 The tile is handed over as a hard block. Table 1 lists what make builds for chip
 integration and where. Every view is built from the committed sources; none is
-committed. make handoff-stream_unit gathers the unit's views, with the PLL's, under
-build/handoff.
+committed. make handoff-bba_tile gathers the tile's views under build/handoff/bba_tile,
+with the unit's and the PLL's beside them, since the tile's netlist and SPEF hold
+both as blocks.
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
@@ -22,27 +23,33 @@ build/handoff.
      - bba_tile
    * - GDS
      - build/stream_unit/6_final.gds
-     - build/bba_tile/6_final.gds
+     - build/handoff/bba_tile/bba_tile.gds, a link to build/bba_tile/6_final.gds
    * - LEF abstract
      - build/handoff/stream_unit/stream_unit.lef
-     - not built
+     - build/handoff/bba_tile/bba_tile.lef
    * - Liberty, SS, TT and FF
      - build/handoff/stream_unit/stream_unit_{ss,tt,ff}.lib, each written in a session
        with one corner loaded, from constraints without port drivers
-     - not built
+     - build/handoff/bba_tile/bba_tile_{ss,tt,ff}.lib, written the same way
    * - Netlist
      - build/handoff/stream_unit/stream_unit.v
-     - build/bba_tile/6_final.v
+     - build/handoff/bba_tile/bba_tile.v
    * - SPEF
      - build/handoff/stream_unit/stream_unit.spef
-     - build/bba_tile/6_final.spef
+     - build/handoff/bba_tile/bba_tile.spef
    * - SDC
      - build/handoff/stream_unit/stream_unit.sdc, with the port budgets resolved on the
        routed tree
-     - constraints/bba_tile/
+     - build/handoff/bba_tile/bba_tile.sdc, resolved the same way
 
-The top's own abstract and timing views are not built yet; chip integration would need
-them to place the tile as a macro.
+The tile's Liberty views time the APB ports against apb_clk and the resets against
+apb_clk and ref_clk. The ingress, egress and descriptor ports, core_clk_out and the scan
+ports carry capacitances and limits but no arcs, because their clock starts at the
+PLL's output inside the tile and a timing view takes arcs only from clocks that enter
+at a port. Integration must time those ports from the netlist, the SPEF and the
+resolved SDC. The views' setup and hold arcs hold the 5% derate of the constraints,
+and their clock-to-output arcs do not, so a derate at chip level must not be applied
+to the checks again.
 
 The PLL's LEF, Liberty at SS, TT and FF and its behavioural model are in views/pll.
 They are written from the specification's figures, not from a characterized PLL, and
@@ -85,7 +92,9 @@ on test_clk in shift mode, with 3 ns outside each side.
 ==========
 
 VDD and VSS feed the tile's M8 and M9 mesh from a bump array, with each rail's bumps
-20 um apart on its M9 straps and the two arrays offset by half a pitch. VDD_PLL is a separate
+20 um apart on every other M9 strap of the rail and the two arrays offset by half a
+pitch, so that neighbouring VDD and VSS bumps stand 10.8 um apart. The drop analysis
+takes each bump as an 8 um pad. signoff/bba_tile.bumps.toml lists the feed points. VDD_PLL is a separate
 net at core voltage, fed by two dedicated bumps above the PLL in the southwest corner
 and reaching the PLL's M8 pins through local M8 and M9 straps. The PLL draws 4 mW.
 The tile's IR-drop budget is 1.5% at the top and 0.5% in each unit, 2% per rail in all.
