@@ -245,6 +245,28 @@ of its own.
      - DRC 38,916 markers, router 0
      - 56,281 logic
      - v2_top_signoff.rst
+   * - T6
+     - 8c97766
+     - bba_tile
+     - GDS, ECO
+     - +29.4
+     - 0
+     - +15.4 func
+     - 0
+     - 0 router markers
+     - 89,939 placed, 71%
+     - t6_top_grid.rst
+   * - F5
+     - 8c97766
+     - both, flat
+     - flat timing, PASS
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - t6_top_grid.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
