@@ -274,7 +274,20 @@ module apb_bridge (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n) pready_q |-> access);
-  assert property (@(posedge clk) disable iff (!rst_n) !(core_request_q && ref_request_q));
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  assert property (@(posedge clk) disable iff (!checks_on) pready_q |-> access);
+  assert property (@(posedge clk) disable iff (!checks_on) !(core_request_q && ref_request_q));
 
 endmodule

@@ -96,7 +96,20 @@ module apb_core_port (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
   // exactly one acknowledge per request, possibly in the cycle of reg_req
-  assert property (@(posedge clk) disable iff (!rst_n) reg_ack |-> busy_q);
+  assert property (@(posedge clk) disable iff (!checks_on) reg_ack |-> busy_q);
 
 endmodule

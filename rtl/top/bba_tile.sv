@@ -601,9 +601,22 @@ module bba_tile (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = core_rst_n && reset_seen_q;
+
   // a bank never gets a read and a write on one SRAM in one cycle
   for (genvar b = 0; b < 8; b++) begin : gen_bank_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    assert property (@(posedge core_clk) disable iff (!checks_on)
       !(bank_rd_valid[b] && bank_wr_valid[b] && bank_rd_addr[b][1:0] == bank_wr_addr[b][1:0]));
   end
 

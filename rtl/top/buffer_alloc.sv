@@ -65,12 +65,25 @@ module buffer_alloc (
     entry_rst_n_q <= rst_n;
   end
 
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
   for (genvar b = 0; b < 64; b++) begin : g_buffer
     buffer_entry u_entry (
       .clk                (clk),
       .rst_n              (entry_rst_n_q),
       // assertions only: they wait for both the reset and its copy to end
-      .checks_on          (rst_n && entry_rst_n_q),
+      .checks_on          (checks_on && entry_rst_n_q),
       .complete_hit       (complete_hit[b]),
       .complete_consumers (bus_consumers),
       .fill_hit           (dispatch_hit[b] || ring_hit[b]),
@@ -152,13 +165,13 @@ module buffer_alloc (
   // ==========================================================================
 
   // a segment start takes the buffer, so dispatch never fills it in that cycle
-  a_one_fill_source : assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_fill_source : assert property (@(posedge clk) disable iff (!checks_on)
     (dispatch_hit & ring_hit) == 64'd0);
 
-  a_no_dispatch_while_announcing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_dispatch_while_announcing : assert property (@(posedge clk) disable iff (!checks_on)
     dispatch_fill_valid |-> pending_q == 64'd0);
 
-  a_announce_before_refill : assert property (@(posedge clk) disable iff (!rst_n)
+  a_announce_before_refill : assert property (@(posedge clk) disable iff (!checks_on)
     ring_fill_valid |-> (pending_q & ring_fill_mask) == 64'd0);
 
 endmodule

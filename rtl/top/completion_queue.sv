@@ -98,7 +98,20 @@ module completion_queue (
   // Assertions
   // ==========================================================================
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (!checks_on)
     count_q < 5'(DEPTH));
 
 endmodule

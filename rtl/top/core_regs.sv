@@ -293,10 +293,23 @@ module core_regs (
   // Assertions
   // ==========================================================================
 
-  a_underflow_recorded : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_underflow_recorded : assert property (@(posedge clk) disable iff (!checks_on)
     underflow |=> sched_error_q[0]);
 
-  a_stale_recorded : assert property (@(posedge clk) disable iff (!rst_n)
+  a_stale_recorded : assert property (@(posedge clk) disable iff (!checks_on)
     stale |=> sched_error_q[1]);
 
 endmodule

@@ -329,10 +329,23 @@ module desc_loader (
   // Assertions
   // ==========================================================================
 
-  a_taken_requested : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_taken_requested : assert property (@(posedge clk) disable iff (!checks_on)
     word_taken |-> word_request);
 
-  a_lookup_copy : assert property (@(posedge clk) disable iff (!rst_n)
+  a_lookup_copy : assert property (@(posedge clk) disable iff (!checks_on)
     insert_pending_q |-> lookup_id == {descriptor_q[109:104], descriptor_q[96:91],
                                        descriptor_q[47:42], descriptor_q[34:29], descriptor_q[21:16]});
 

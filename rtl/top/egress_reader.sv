@@ -217,16 +217,29 @@ module egress_reader (
   // Assertions
   // ==========================================================================
 
-  a_fifo_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_fifo_room : assert property (@(posedge clk) disable iff (!checks_on)
     egr_rd_rsp_valid |-> fifo_count_q < 4'(DEPTH) || pop);
 
-  a_credit : assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit : assert property (@(posedge clk) disable iff (!checks_on)
     fifo_count_q <= reserved_q);
 
-  a_task_into_idle_slot : assert property (@(posedge clk) disable iff (!rst_n)
+  a_task_into_idle_slot : assert property (@(posedge clk) disable iff (!checks_on)
     task_valid |-> !reading_q[task_slot] && !done_q[task_slot]);
 
-  a_output_held : assert property (@(posedge clk) disable iff (!rst_n)
+  a_output_held : assert property (@(posedge clk) disable iff (!checks_on)
     out_valid_q && !egress_tready |-> !pop);
 
 endmodule

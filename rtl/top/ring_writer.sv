@@ -356,13 +356,26 @@ module ring_writer (
   // Assertions
   // ==========================================================================
 
-  a_completions_pushed : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_completions_pushed : assert property (@(posedge clk) disable iff (!checks_on)
     segment_end |-> complete_mask_q == 16'd0 && !waiting_q);
 
-  a_no_boundary_during_check : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_boundary_during_check : assert property (@(posedge clk) disable iff (!checks_on)
     go |-> !boundary);
 
-  a_outstanding_range : assert property (@(posedge clk) disable iff (!rst_n)
+  a_outstanding_range : assert property (@(posedge clk) disable iff (!checks_on)
     outstanding_q[0] < 4'd12 && outstanding_q[1] < 4'd12 && outstanding_q[2] < 4'd12 &&
     outstanding_q[3] < 4'd12 && outstanding_q[4] < 4'd12 && outstanding_q[5] < 4'd12 &&
     outstanding_q[6] < 4'd12 && outstanding_q[7] < 4'd12);

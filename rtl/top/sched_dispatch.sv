@@ -296,28 +296,41 @@ module sched_dispatch (
   // Assertions
   // ==========================================================================
 
-  a_one_register_load : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_one_register_load : assert property (@(posedge clk) disable iff (!checks_on)
     !(word_taken && payload_valid) && !(unit_dispatch && (word_taken || payload_valid)));
 
-  a_payload_into_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  a_payload_into_empty : assert property (@(posedge clk) disable iff (!checks_on)
     payload_load |-> register_valid_q == 8'd0 && loader_slot && !word_taken && !unit_dispatch);
 
-  a_dispatch_register_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  a_dispatch_register_empty : assert property (@(posedge clk) disable iff (!checks_on)
     unit_dispatch |-> register_valid_q == 8'd0);
 
-  a_one_unit : assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_unit : assert property (@(posedge clk) disable iff (!checks_on)
     unit_dispatch |-> unit_select != 8'd0 && (unit_select & (unit_select - 8'd1)) == 8'd0);
 
-  a_unit_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_unit_slot_free : assert property (@(posedge clk) disable iff (!checks_on)
     unit_dispatch |-> (unit_select & unit_available) == unit_select);
 
-  a_egress_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_egress_slot_free : assert property (@(posedge clk) disable iff (!checks_on)
     dispatch_valid && dispatch_egress |-> !egress_valid_q[egress_next_q]);
 
-  a_release_busy_unit : assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_busy_unit : assert property (@(posedge clk) disable iff (!checks_on)
     release_valid && !release_source[3] |-> slot_valid_q[release_source[2:0]][release_slot]);
 
-  a_release_busy_egress : assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_busy_egress : assert property (@(posedge clk) disable iff (!checks_on)
     release_valid && release_source[3] |-> egress_valid_q[release_slot]);
 
 endmodule

@@ -183,10 +183,23 @@ module sched_done (
   // Assertions
   // ==========================================================================
 
-  a_stage_free : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_stage_free : assert property (@(posedge clk) disable iff (!checks_on)
     read_valid_q |-> left_next == 4'd0);
 
-  a_inputs_named : assert property (@(posedge clk) disable iff (!rst_n)
+  a_inputs_named : assert property (@(posedge clk) disable iff (!checks_on)
     push_q |-> left_q != 4'd0);
 
 endmodule

@@ -121,19 +121,32 @@ module task_entry (
   // Assertions
   // ==========================================================================
 
-  a_insert_into_free : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_insert_into_free : assert property (@(posedge clk) disable iff (!checks_on)
     write_enable |-> !valid_q);
 
-  a_dispatch_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  a_dispatch_ready : assert property (@(posedge clk) disable iff (!checks_on)
     dispatched |-> valid_q && ready && eligible_q);
 
-  a_fill_free_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_free_apart : assert property (@(posedge clk) disable iff (!checks_on)
     valid_q |-> !(output_filled && output_freed));
 
-  a_filled_when_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_filled_when_free : assert property (@(posedge clk) disable iff (!checks_on)
     valid_q && !egress && output_filled |-> free_q);
 
-  a_no_double_match : assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_double_match : assert property (@(posedge clk) disable iff (!checks_on)
     valid_q |-> (match & pending_q) == 4'd0 || (match & pending_q) == 4'd1 ||
                 (match & pending_q) == 4'd2 || (match & pending_q) == 4'd4 ||
                 (match & pending_q) == 4'd8);

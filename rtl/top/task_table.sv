@@ -167,13 +167,26 @@ module task_table (
   // Assertions
   // ==========================================================================
 
-  a_write_has_entry : assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  a_write_has_entry : assert property (@(posedge clk) disable iff (!checks_on)
     write_valid |-> allocation_q != '0);
 
-  a_occupancy_limit : assert property (@(posedge clk) disable iff (!rst_n)
+  a_occupancy_limit : assert property (@(posedge clk) disable iff (!checks_on)
     occupancy_q <= 6'd32);
 
-  a_allocation_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_allocation_free : assert property (@(posedge clk) disable iff (!checks_on)
     (allocation_q & valid) == '0);
 
 endmodule

@@ -123,19 +123,32 @@ module xbar_read_bank (
     end
   end
 
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
   // the bank returns every granted read three cycles later
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on)
     $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
     |-> bank_rd_rsp_valid == $past(rd_valid_q, 3));
 
   // a lone read clear of a priority write is granted in the cycle it is presented
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on)
     $onehot(request) && (request_sram_any & write_priority_sram) == 4'd0
     |-> grant == request);
 
-  assert property (@(posedge clk) disable iff (!rst_n) bank_rd_rsp_valid == tag5_valid_q);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pick));
-  assert property (@(posedge clk) disable iff (!rst_n) (pick & ~request) == 9'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(write_priority_sram));
+  assert property (@(posedge clk) disable iff (!checks_on) bank_rd_rsp_valid == tag5_valid_q);
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(pick));
+  assert property (@(posedge clk) disable iff (!checks_on) (pick & ~request) == 9'd0);
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(write_priority_sram));
 
 endmodule

@@ -161,21 +161,34 @@ module xbar_read_master (
   assign granted_bank = pop ? head_request : 8'd0;
   assign port_to_head = push & head_free & ~skid_valid;
 
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
   // a response comes from the bank granted five cycles before, so in request order
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on)
     $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
     |-> bank_rsp_valid == $past(granted_bank, 5));
 
   // taken into an empty slice and granted at once: rd_rsp_valid 7 cycles after the unit's request register
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!checks_on)
     $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6)
     && $past(port_to_head, 7) && $past(pop, 6)
     |-> rsp_valid_q);
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_grant));
-  assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) (bank_grant & ~head_request) == 8'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_rsp_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_sram == (4'd1 << bank_addr[1:0]));
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(bank_grant));
+  assert property (@(posedge clk) disable iff (!checks_on) skid_valid |-> head_valid);
+  assert property (@(posedge clk) disable iff (!checks_on) (bank_grant & ~head_request) == 8'd0);
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(bank_rsp_valid));
+  assert property (@(posedge clk) disable iff (!checks_on) head_valid |-> head_sram == (4'd1 << bank_addr[1:0]));
 
 endmodule

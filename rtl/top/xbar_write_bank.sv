@@ -240,13 +240,26 @@ module xbar_write_bank (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(queue_push && occupied_q[DEPTH-1] && !queue_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot(write_at_q) && $onehot(read_at_q));
-  assert property (@(posedge clk) disable iff (!rst_n) (write_at_q == read_at_q) == (occupied_q == '0 || forced));
-  assert property (@(posedge clk) disable iff (!rst_n) forced |-> grant_queue);
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant_queue && grant_unit));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (!rst_n) (grant & ~request) == 8'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(read_pick_sram));
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  assert property (@(posedge clk) disable iff (!checks_on) !(queue_push && occupied_q[DEPTH-1] && !queue_pop));
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot(write_at_q) && $onehot(read_at_q));
+  assert property (@(posedge clk) disable iff (!checks_on) (write_at_q == read_at_q) == (occupied_q == '0 || forced));
+  assert property (@(posedge clk) disable iff (!checks_on) forced |-> grant_queue);
+  assert property (@(posedge clk) disable iff (!checks_on) !(grant_queue && grant_unit));
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (!checks_on) (grant & ~request) == 8'd0);
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(read_pick_sram));
 
 endmodule

@@ -175,12 +175,25 @@ module xbar_write_master (
     end
   end
 
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
   // one write granted per cycle, so at most one acknowledge per cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_grant));
-  assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) (bank_grant & ~head_request) == 8'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(ack_from_bank));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(ack_next));
-  assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> head_sram == (4'd1 << bank_addr[1:0]));
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(bank_grant));
+  assert property (@(posedge clk) disable iff (!checks_on) skid_valid |-> head_valid);
+  assert property (@(posedge clk) disable iff (!checks_on) (bank_grant & ~head_request) == 8'd0);
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(ack_from_bank));
+  assert property (@(posedge clk) disable iff (!checks_on) $onehot0(ack_next));
+  assert property (@(posedge clk) disable iff (!checks_on) head_valid |-> head_sram == (4'd1 << bank_addr[1:0]));
 
 endmodule

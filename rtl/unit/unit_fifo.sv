@@ -75,7 +75,20 @@ module unit_fifo #(
   // ------------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count != COUNT_WIDTH'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> (count != '0));
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  assert property (@(posedge clk) disable iff (!checks_on) push |-> count != COUNT_WIDTH'(DEPTH));
+  assert property (@(posedge clk) disable iff (!checks_on) pop |-> (count != '0));
 
 endmodule

@@ -161,6 +161,19 @@ module unit_mac_pipe #(
     );
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(response_valid && coef_write));
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  assert property (@(posedge clk) disable iff (!checks_on) !(response_valid && coef_write));
 
 endmodule

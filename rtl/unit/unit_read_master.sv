@@ -128,6 +128,19 @@ module unit_read_master #(
     response_data <= rd_rsp_data;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) rd_rsp_valid |-> in_flight);
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  assert property (@(posedge clk) disable iff (!checks_on) rd_rsp_valid |-> in_flight);
 
 endmodule

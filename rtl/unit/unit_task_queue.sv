@@ -303,10 +303,23 @@ module unit_task_queue (
   // ------------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) task_word |-> !entry_valid[task_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) task_word |-> kernel != KERNEL_EGRESS);
-  assert property (@(posedge clk) disable iff (!rst_n) coef_load_word |-> entry_valid == 2'b00);
-  assert property (@(posedge clk) disable iff (!rst_n) ack_seen[0] |-> entry_valid[0] && acks_left[0] != 8'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) ack_seen[1] |-> entry_valid[1] && acks_left[1] != 8'd0);
+  // Assertions only, removed by synthesis. The flag starts clear and is set
+  // by the first reset, so that no check judges a state that was never reset.
+  logic reset_seen_q = 1'b0;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  assign checks_on = rst_n && reset_seen_q;
+
+  assert property (@(posedge clk) disable iff (!checks_on) task_word |-> !entry_valid[task_slot]);
+  assert property (@(posedge clk) disable iff (!checks_on) task_word |-> kernel != KERNEL_EGRESS);
+  assert property (@(posedge clk) disable iff (!checks_on) coef_load_word |-> entry_valid == 2'b00);
+  assert property (@(posedge clk) disable iff (!checks_on) ack_seen[0] |-> entry_valid[0] && acks_left[0] != 8'd0);
+  assert property (@(posedge clk) disable iff (!checks_on) ack_seen[1] |-> entry_valid[1] && acks_left[1] != 8'd0);
 
 endmodule
