@@ -296,3 +296,10 @@ The RTL of both levels is frozen at commit d2624e6, the last commit that changed
 file under rtl/. Both levels were laid out to GDS from it. A later change to the RTL
 needs a reason from a sign-off report, a failing test or a review case, named in its
 commit.
+
+One change has been made since the freeze, at commit 81a1148. Run V2's gate-level runs
+of the synthesized top from random start 3 stopped at time 0 on an assertion of the
+unit's address generator, which judged a state that had never been reset. Every
+assertion now waits for its block's first reset, through a flag with a start value
+that only assertions read. The change touches assertion code alone, and synthesis
+gives byte-identical netlists at both levels before and after it.

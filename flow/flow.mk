@@ -15,7 +15,7 @@ export PLATFORM_DIR
 .PHONY: floorplan-stream_unit place-stream_unit cts-stream_unit route-stream_unit \
         final-stream_unit views-stream_unit handoff-stream_unit picture-stream_unit \
         floorplan-bba_tile place-bba_tile cts-bba_tile route-bba_tile final-bba_tile views-bba_tile \
-        handoff-bba_tile picture-bba_tile \
+        handoff-bba_tile forwarded-clock picture-bba_tile \
         check-floorplan check-floorplan-stream_unit check-floorplan-bba_tile check-floorplan-case
 
 # ----------------------------------------------------------------------------
@@ -262,6 +262,16 @@ HANDOFF_TOP := $(addprefix $(BUILD)/handoff/bba_tile/,bba_tile.lef bba_tile_ss.l
                bba_tile_ff.lib bba_tile.v bba_tile.spef bba_tile.sdc bba_tile.gds)
 
 handoff-bba_tile: $(HANDOFF_TOP) $(HANDOFF_UNIT) $(HANDOFF_PLL)
+
+# Offset of the forwarded clock from the register mean, for integration, in
+# one session a corner
+$(TOP_DIR)/reports/forwarded_clock_%.txt: \
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/forwarded_clock.tcl $(TOP_DIR)/6_final.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV) CORNER=$(shell echo $* | tr a-z A-Z) \
+	  FORWARDED_CLOCK_REPORT=$@,flow/bba_tile/forwarded_clock.tcl,forwarded_clock_$*)
+	cat $@
+
+forwarded-clock: $(TOP_DIR)/reports/forwarded_clock_ss.txt $(TOP_DIR)/reports/forwarded_clock_ff.txt
 
 floorplan-bba_tile: $(TOP_DIR)/2_floorplan.odb
 place-bba_tile: $(TOP_DIR)/3_place.odb
