@@ -267,6 +267,17 @@ of its own.
      -
      -
      - t6_top_grid.rst
+   * - U4
+     - 3405b7c
+     - stream_unit
+     - whole sign-off, PASS
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 13,036 logic
+     - u4_unit_signoff.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
