@@ -6,6 +6,7 @@
 # each stage keeps a list of input hashes whose time changes with it alone.
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SYNTH_LIBDIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 SYNTH_LEVELS := stream_unit bba_tile
