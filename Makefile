@@ -77,7 +77,7 @@ flat-timing-case:
 # Sign-off, one level at a time
 # ----------------------------------------------------------------------------
 
-signoff: signoff-stream_unit signoff-bba_tile handoff-bba_tile
+signoff: signoff-stream_unit signoff-bba_tile handoff-bba_tile check-pll-routing
 
 signoff-stream_unit: final-stream_unit views-stream_unit handoff-stream_unit
 	signoff run signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit

@@ -265,7 +265,9 @@ grid left 1,386 pins of the mirrored row with no access point for the router.
 The PLL (bba_pll, 40 x 40) stands in R0 in the southwest corner of the core, its pins
 facing north and east into the column. A hard placement blockage covers it and 10 round
 it, and the rows are cut back to that blockage, so no cell or tap stands within 10 of
-the PLL. Routing blockages on M1 to M7 cover its body. The channels between units carry
+the PLL. Routing blockages on M1 to M7 cover its body. Those on M4 and M5 stop 0.4 short
+of its east and north edges, where its pins lie on those layers, so that the router can
+reach the pins. The channels between units carry
 soft blockages, so that global placement keeps logic out of them and legalization may
 still put repeaters there.
 
@@ -439,8 +441,10 @@ The floorplan and placement stages stop on any of the following:
 scripts/check_floorplan.py holds a placed DEF and the flow's settings to the targets:
 unit utilization 54% within 2 points, pins on their edges, SRAM orientation and pairing,
 channels of 12 at most, a strip of 50 to 75, a die of 1.8:1 to 2.2:1, the PLL corner,
-keep-out and routing blockage, and routing layers up to M5 in the unit and M7 at the
-top. For scan it traces every chain from its scan_in port through buffers, and at the
+keep-out and routing blockage (all of the PLL but a pin access strip of 0.5 at its
+edges), and routing layers up to M5 in the unit and M7 at the top. Given the top's
+routed DEF (make check-pll-routing), it also requires that no signal wire or via on M1
+to M7 enter the PLL beyond that strip. For scan it traces every chain from its scan_in port through buffers, and at the
 top through the unit's chains, and requires the following:
 
 * no plain flop, and no asynchronous-reset flop outside a reset synchronizer;

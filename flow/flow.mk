@@ -16,7 +16,8 @@ export PLATFORM_DIR
         final-stream_unit views-stream_unit handoff-stream_unit picture-stream_unit \
         floorplan-bba_tile place-bba_tile cts-bba_tile route-bba_tile final-bba_tile views-bba_tile \
         handoff-bba_tile forwarded-clock picture-bba_tile \
-        check-floorplan check-floorplan-stream_unit check-floorplan-bba_tile check-floorplan-case
+        check-floorplan check-floorplan-stream_unit check-floorplan-bba_tile check-floorplan-case \
+        check-pll-routing
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -301,9 +302,14 @@ check-floorplan-stream_unit: $(UNIT_DIR)/3_place.def
 check-floorplan-bba_tile: $(TOP_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py bba_tile $< $(addprefix --lef ,$(TOP_LEFS))
 
+# the same, with the routed wires held off the PLL
+check-pll-routing: $(TOP_DIR)/3_place.def $(TOP_DIR)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py bba_tile $< $(addprefix --lef ,$(TOP_LEFS)) --routed $(TOP_DIR)/6_final.def
+
 # The check must fail on a unit with a rotated SRAM and a pin off its edge,
 # and on one whose chains branch, miss a flop and end on a synchronizer's
-# first stage, with a clock gate that scan_en does not open
+# first stage, with a clock gate that scan_en does not open, and on a top
+# with a wire across the PLL
 CASES := tests/cases/check_floorplan
 
 check-floorplan-case:
@@ -317,5 +323,8 @@ check-floorplan-case:
 	grep -E '^FAIL  scan:chains' $(BUILD)/check_floorplan/unit_broken_chains.txt
 	grep -E '^FAIL  scan:synchronizers' $(BUILD)/check_floorplan/unit_broken_chains.txt
 	grep -E '^FAIL  scan:clock_gates' $(BUILD)/check_floorplan/unit_broken_chains.txt
+	! $(PYTHON) scripts/check_floorplan.py bba_tile $(CASES)/top_wire_over_pll.def --lef $(PLL_LEF) \
+	  --routed $(CASES)/top_wire_over_pll.def > $(BUILD)/check_floorplan/top_wire_over_pll.txt
+	grep -E '^FAIL  pll:routing +1 signal nets' $(BUILD)/check_floorplan/top_wire_over_pll.txt
 
 check-floorplan: check-floorplan-case check-floorplan-stream_unit

@@ -30,6 +30,7 @@ CHANNEL_MAX_UM = 12.0
 STRIP_UM = (50.0, 75.0)
 ASPECT = (1.8, 2.2)
 PLL_KEEPOUT_UM = 10.0
+PLL_PIN_ACCESS_UM = 0.5
 SRAM_MASTER = "fakeram_256x64"
 UNIT_MASTER = "stream_unit"
 PLL_MASTER = "bba_pll"
@@ -228,6 +229,69 @@ def overlap(a, b):
 def covers(outer, inner, slack=0.001):
     return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack and
             outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+def shrink(rect, margin):
+    return [rect[0] + margin, rect[1] + margin, rect[2] - margin, rect[3] - margin]
+
+
+def routed_segments(path, units):
+    """Signal wires and vias of a routed DEF as (net, layer, x0, y0, x1, y1) in microns."""
+    for section, words in def_statements(path):
+        if section != "NETS" or words[0] != "-":
+            continue
+        net = words[1]
+        layer = None
+        last = None
+        index = 2
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+                layer = words[index + 1]
+                last = None
+                index += 2
+                continue
+            if word == "(" and layer is not None:
+                end = words.index(")", index)
+                values = words[index + 1:end]
+                if last is None or values[0] != "*" or values[1] != "*":
+                    x = last[0] if values[0] == "*" else float(values[0]) / units
+                    y = last[1] if values[1] == "*" else float(values[1]) / units
+                    if last is not None:
+                        yield net, layer, last[0], last[1], x, y
+                    last = (x, y)
+                index = end + 1
+                continue
+            if word == "RECT" and last is not None:
+                end = words.index(")", index + 1)
+                dx0, dy0, dx1, dy1 = (float(value) / units for value in words[index + 2:end])
+                yield net, layer, last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1
+                index = end + 1
+                continue
+            if re.fullmatch(r"[A-Za-z]\w*", word) and last is not None and word not in ("MASK", "TAPER", "STYLE", "SHAPE", "VIRTUAL"):
+                yield net, layer, last[0], last[1], last[0], last[1]
+            index += 1
+
+
+def check_pll_routing(report, routed_path, masters):
+    """No signal wire or via below M8 enters the PLL further than its pin access strip."""
+    design = Design(routed_path)
+    plls = [name for name, component in design.components.items() if component["master"] == PLL_MASTER]
+    if len(plls) != 1:
+        report.item(False, "pll:routing", f"{len(plls)} {PLL_MASTER} in {routed_path}")
+        return
+    body = shrink(component_box(design, masters, plls[0]), PLL_PIN_ACCESS_UM)
+    intruders = {}
+    wires = 0
+    for net, layer, x0, y0, x1, y1 in routed_segments(routed_path, design.units):
+        wires += 1
+        if layer_number(layer) >= 8 or layer_number(layer) == 0:
+            continue
+        if min(x0, x1) < body[2] and body[0] < max(x0, x1) and min(y0, y1) < body[3] and body[1] < max(y0, y1):
+            intruders.setdefault(net, layer)
+    report.item(wires > 0 and not intruders, "pll:routing",
+                f"{len(intruders)} signal nets on M1-M7 over the PLL beyond its {PLL_PIN_ACCESS_UM} um pin strip, "
+                f"of {wires} wires and vias" + (f", first {next(iter(intruders.items()))}" if intruders else ""))
 
 
 def layer_number(name):
@@ -598,11 +662,15 @@ def check_top(report, design, masters, setup_file):
         report.item(not intruders, "pll:keepout_cells",
                     f"{len(intruders)} cells within {PLL_KEEPOUT_UM:.0f} um" +
                     (f", first {intruders[0]}" if intruders else ""))
+        # The router reaches the PLL's pins from its edges, so the blockage may
+        # leave the pin access strip along them free
+        body = shrink(pll, PLL_PIN_ACCESS_UM)
         blocked = {b["layer"] for b in design.blockages
-                   if b["kind"] == "LAYER" and covers(b["rect"], pll)}
+                   if b["kind"] == "LAYER" and covers(b["rect"], body)}
         open_layers = [f"M{n}" for n in range(1, 8) if f"M{n}" not in blocked]
         report.item(not open_layers, "pll:routing_blockage",
-                    f"routing blockage over the PLL on M1-M7; open: {open_layers or 'none'}")
+                    f"routing blockage over the PLL on M1-M7, all but {PLL_PIN_ACCESS_UM} um at its edges; "
+                    f"open: {open_layers or 'none'}")
         pll_pins = [layer for pin in design.pins.values() if pin["name"].startswith("VDD_PLL")
                     for layer, _ in pin["layers"]]
         report.item(bool(pll_pins) and all(layer_number(layer) >= 8 for layer in pll_pins), "pll:supply",
@@ -639,6 +707,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a block beyond the kit's")
     parser.add_argument("--setup", help="the level's flow settings; default flow/LEVEL/setup.tcl")
+    parser.add_argument("--routed", help="the top's routed DEF, whose wires must keep off the PLL")
     args = parser.parse_args()
     setup_file = args.setup or os.path.join(os.path.dirname(__file__), "..", "flow", args.level, "setup.tcl")
 
@@ -654,6 +723,11 @@ def main():
         check_unit(report, design, masters, setup_file)
     else:
         check_top(report, design, masters, setup_file)
+        if args.routed:
+            try:
+                check_pll_routing(report, args.routed, masters)
+            except (OSError, ValueError, IndexError) as fault:
+                report.item(False, "pll:routing", str(fault))
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
 
