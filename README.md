@@ -11,46 +11,49 @@ reader, APB registers and the PLL).
 ![Routed top level](runs/bba_tile_small.png)
 
 The design is **not signed off**. Both levels are laid out to GDS at full size. The
-streaming unit is signed off (SIGNOFF PASS, run U3). The top level's first whole
-sign-off run (V2) failed: its timing, clocks, constraints, LVS, power and electrical checks passed, its DRC
-failed on the power grid's via stacks and its IR drop on VDD, and four of its checks
-had not reported when the session ended (run V2's record lists them). The figures come from the
-runs in [runs/](runs/runs.rst), each at the commit named; layout figures at the top
-are those of layout T5, built at commit 712f336. The project's own checks where the
-sign-off command measures nothing (flat timing, the clock across both levels, scan
-shift, the four-state reset check, the floorplan and Vt share) are named as such.
+streaming unit is signed off (SIGNOFF PASS, run U4, on the RTL as it stands). The top
+level's first whole sign-off run (V2, layout T5) failed on DRC in the power grid's via
+stacks, on IR drop at VDD and on one gate-level start. Layout T6 rebuilt the top on a
+new grid and the assertions were changed for the gate-level start; the top's second
+whole run (V3, on layout T6) is recorded in runs/ once it ends. The figures come from
+the runs in [runs/](runs/runs.rst), each at the commit named; layout figures at the
+top are those of layout T6, built at commit 8c97766. The project's own checks where
+the sign-off command measures nothing (flat timing, the clock across both levels,
+scan shift, the four-state reset check, the floorplan, the PLL's routing and the Vt
+share) are named as such.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS, 28 checks, both modes | U3 | 60a10b4 |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes, on the RTL of the assertion change | U4 | 3405b7c |
 | Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF FAIL: DRC (via stacks of the grid), IR drop on VDD, and a gate-level run from one random start; crossings, equivalence and register pairing failed on configuration and pass alone since (top_fix1, top_fix2); size open | V2 | 712f336 |
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U3 | 60a10b4 |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U4 | 3405b7c |
 | Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +43.0 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the top's own paths) | V2 | 712f336 |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +16.3 ps (SS), +7.1 ps (FF) | F4 | fc62d89 |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 482.4 ps (SS), 298.4 ps (FF) | F4 | fc62d89 |
-| Clock skew across both levels | at most 100 ps | 53.2 ps (SS), 33.6 ps (FF) at flops and SRAMs | F4 | fc62d89 |
-| Spread at the unit clock pins | 25 ps | 15.8 ps | F4 | fc62d89 |
-| Forwarded clock core_clk_out | offset stated for integration | -13.9 ps from the register mean (SS), 26.4 ps slack on its check | T5 | fc62d89 |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) | F5 | 8c97766 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 468.1 ps (SS), 288.4 ps (FF) | F5 | 8c97766 |
+| Clock skew across both levels | at most 100 ps | 57.1 ps (SS), 33.3 ps (FF) at flops and SRAMs | F5 | 8c97766 |
+| Spread at the unit clock pins | 25 ps | 13.3 ps (SS), 10.9 ps (FF) | F5 | 8c97766 |
+| Forwarded clock core_clk_out | offset stated for integration | -18.3 ps (SS) and -12.9 ps (FF) from the register mean, 48.3 ps slack on its check (make forwarded-clock) | T6 | e88b973 |
 | MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U3, V2 | 60a10b4 |
 | Testbench | every run passes | 12 of 12 runs pass | V2 | 712f336 |
 | Coverage, lines and branches | 90% | passed in V2; 98.5% of lines and 97.8% of branches in a partial run on the same RTL | V2 | 5e53c39 |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, control draw passed | U3 | 60a10b4 |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, control draw passed | U4 | 3405b7c |
 | Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20 (partial run on the committed bench) | B2 | 64d0e66 |
-| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,036 logic cells | U3 | 60a10b4 |
+| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,036 logic cells | U4 | 3405b7c |
 | Cells, bba_tile own | 18,000 planned, 54,000 bar | 56,281 logic cells (open) | V2 | 712f336 |
 | SLVT share | at most 28% | 8.6% unit, 8.4% top (placed and routed cells) | U1, T5 | 712f336 |
 | Unit utilization | 54% | 56.5% (cells, taps and macros) | U1 | 2fc536a |
 | Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | P2 | 4ba9da8 |
-| Channels between units | at most 12 um | 11.988 um | P2 | 4ba9da8 |
+| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | T6 | d9a18ef |
+| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip (make check-pll-routing) | T6 | d9a18ef |
 | Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | B1 | 2fc536a |
-| IR drop, unit | 0.5% | 0.23% | U3 | 60a10b4 |
+| IR drop, unit | 0.5% | 0.23% | U4 | 3405b7c |
 | IR drop, top, fed at the bumps | 1.5% | VDD 2.08% (open); VSS and VDD_PLL unfinished when the session ended | V2 | 712f336 |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers | U3 | 60a10b4 |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers | U4 | 3405b7c |
 | DRC, LVS and routing, top | clean | LVS clean, 0 router markers in the flow (the sign-off routing check unfinished); DRC fails: 569 M6.W.2, 38,346 V6.S.1-2-3 and 1 V0.M1.AUX.3 markers (open) | V2 | 712f336 |
-| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (placed netlists) | P2 | 7addbf6 |
-| No control output unknown after reset | passes | passes | | 7c939af |
+| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (placed netlists of layout T6, make check-scan-shift) | T6 | d9a18ef |
+| No control output unknown after reset | passes | passes on the RTL of the assertion change (make check-reset-x) | | d9a18ef |
 
 ## Use
 
@@ -71,9 +74,11 @@ bump generator and the flat timing script failing on their bad cases. Other targ
 | `make test` | testbench runs through the sign-off command |
 | `make final-bba_tile` | the unit to GDS and its views, then the top to GDS |
 | `make handoff-stream_unit` | the unit's hand-off views with the PLL's, under build/handoff |
+| `make handoff-bba_tile` | the tile's hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) with the unit's and the PLL's |
+| `make forwarded-clock` | the offset of core_clk_out from the register mean at SS and FF, for integration |
 | `make flat-timing` | flat timing and the clock tree across both levels (its failing cases first) |
 | `make model` | model checks of the scheduler protocol (needs the Debian package rumur) |
-| `make signoff` | every level to GDS and the whole sign-off, one level at a time |
+| `make signoff` | every level to GDS, the whole sign-off one level at a time, and the tile's hand-off |
 
 ## Layout of the repository
 
@@ -94,36 +99,33 @@ bump generator and the flat timing script failing on their bad cases. Other targ
 
 ## Closed and open
 
-The RTL is frozen at commit d2624e6 (doc/plan.rst, section 8). Both levels were laid
-out from it.
+The RTL is frozen at commit d2624e6 (doc/plan.rst, section 8). One change since, at
+commit 81a1148, touches assertions alone and leaves both synthesized netlists
+byte-identical; its reason is run V2's gate-level failure.
 
 Closed: the specification, interface and review table, the scheduler protocol
 models, the RTL of both levels, the testbench with its twelve runs, constraints by
 mode, the streaming unit's layout and sign-off (SIGNOFF PASS), the top level's layout
-to GDS with no router marker and its timing in both modes at SS, TT and FF, flat
-timing across both levels, clock insertion and skew across both levels, the
-forwarded clock's offset, and the unit's hand-off views.
+to GDS with no router marker, flat timing across both levels, clock insertion and skew
+across both levels, the forwarded clock's offset, scan shift through every chain, the
+four-state reset check, the floorplan checks with the PLL's routing, and the hand-off
+views of both levels.
 
 Open, each listed in signoff/pending with its figure and cause:
 
 - the top level's cells exceed the size bar (56,281 against 54,000 logic cells);
-- the top level's DRC: the grid's via stacks from M8 down to M5 leave 1.6 um pads and
-  default cut arrays on M6 and M7 (run V2);
-- the top level's gate-level run of the synthesized netlist from one random start,
-  which stops at time 0 on a unit assertion before any reset has reached the unit;
-- crossings, equivalence and register pairing at the top failed in run V2 on the
-  configuration alone, and pass in partial runs on the same layout since; the next
-  whole run must show it;
-- run V2's routing, levels, goals and record checks, and its IR drop on VSS and
-  VDD_PLL, had not reported when the session ended;
-- the top's IR drop fed at the bumps, against 1.5%: 2.5% on VDD and 4.9% on VSS with
-  bumps 40 um apart (layout T2), and 2.08% on VDD with bumps 20 um apart (run V2),
-  worst at the south units' centres, where the check takes each unit's current.
+- the top level's whole sign-off on layout T6 (run V3) is running; DRC, IR drop and
+  the gate-level start that failed in run V2 are mended in the grid and the assertions,
+  and V3 judges them; one router M1 marker of run V2 (V0.M1.AUX.3) may recur.
 
 Weaknesses found and not yet answered: three mutants survive in the unit's own draw
 and are argued or proved equivalent (a last-product flag stuck high, the address
 generator's reset value, a coefficient modulo field of zero), one in the tile's draw
-only moves a round-robin pointer by a cycle; the top's own LEF abstract and Liberty
-views are not built; flat timing uses one extraction corner for SS and FF, as the
-flow's reports do; the last layout of the top (T5) was built before a comment-only
-change to its grid script.
+only moves a round-robin pointer by a cycle; the tile's Liberty views carry no arcs
+for the ports on the PLL-generated core clock, which integration must time from the
+netlist, SPEF and SDC; flat timing uses one extraction corner for SS and FF, as the
+flow's reports do; the bump array (20 um for each rail, pads taken as 8 um) is the
+project's assumption and must be confirmed by the package; the drop analysis feeds
+each unit strap at its ends and middle, and the top's grid is laid to put a stack at
+one end of each, so the figure depends on that model of the units; the assertions'
+reset flag relies on the simulator keeping declared start values.
