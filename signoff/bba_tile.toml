@@ -58,12 +58,6 @@ reason = "no register field takes write data above bit 15"
 # in shift mode, where both ends are clocked by test_clk; scan_en holds it off
 # in the functional mode
 [[crossing]]
-scheme = "other"
-from   = ["u_pll_ctrl.settings_q"]
-to     = ["u_unit0.scan_in"]
-reason = "scan path, used only in shift mode on one clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb.core_request_q", "u_apb.ref_request_q", "u_apb_core.ack_q", "u_pll_ctrl.ack_q", "u_pll.lock"]
 reason = "request and acknowledge toggles of the register handshakes, and the PLL lock, each into a two-flop synchronizer"
