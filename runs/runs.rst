@@ -278,6 +278,17 @@ of its own.
      - 0
      - 13,036 logic
      - u4_unit_signoff.rst
+   * - V3
+     - 3405b7c
+     - bba_tile
+     - whole sign-off, FAIL
+     - +34.2
+     - 0
+     - +12.5 (FF)
+     - 0
+     - DRC 3 markers (open), routing passed
+     - 56,281 logic
+     - v3_top_signoff.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

@@ -39,13 +39,14 @@ them and what became of each.
    * - drc
      - The via stacks from the M8 straps down to the M5 straps leave 1.6 um pads and
        the default cut arrays on M6 and M7.
-     - open: the grid needs a cut pitch and narrower pads on those connections, then a
-       new layout
+     - mended in layout T6 (one column of eight cuts at 80 nm, 0.61 um pads); run V3
+       found no M6.W.2 or V6.S.1-2-3 marker
    * - gatesim
      - The synthesized netlist's runs from random start 3 stop at time 0 on an
        assertion in a unit's address generator, before any reset has reached the unit.
        Every run of the final netlist passes from every start.
-     - open
+     - mended at commit 81a1148 (assertions wait for their block's first reset); run V3
+       passed 24 of 24
    * - crossings
      - The configuration listed none of the top's 141 crossings.
      - entries added; the check passes alone on the same layout (partial run
