@@ -338,6 +338,12 @@ because the rules want 45 nm between V6 cuts and no M6 shape taller than 640 nm.
 V2's stacks, with 1.57 high M6 pads and V6 cuts 34 nm apart, broke both rules (569 and
 38,346 markers).
 
+Run V3 found the units at 8.9 mV on VDD and 7.8 mV on VSS, but 40.5 mV on VSS in the
+strip's bottom row and 34.7 mV in its top row. Those rows' outer VSS rails lie on the
+edge of the units' grid halo (1.08), where the M5 straps stop, so they reach the grid
+only in the channels. The rows are to be cut one row farther from the units, or the
+halo narrowed; this is open.
+
 .. list-table:: Table 6. Top power grid
    :header-rows: 1
    :widths: 18 14 34 34
