@@ -341,8 +341,9 @@ V2's stacks, with 1.57 high M6 pads and V6 cuts 34 nm apart, broke both rules (5
 Run V3 found the units at 8.9 mV on VDD and 7.8 mV on VSS, but 40.5 mV on VSS in the
 strip's bottom row and 34.7 mV in its top row. Those rows' outer VSS rails lie on the
 edge of the units' grid halo (1.08), where the M5 straps stop, so they reach the grid
-only in the channels. The rows are to be cut one row farther from the units, or the
-halo narrowed; this is open.
+only in the channels. The units' grid now has a halo of 0.54 above and below them,
+half the rows' halo, so the core's M5 straps cross those rails; at the floorplan stage
+every rail has its vias. No layout has been built from it yet.
 
 .. list-table:: Table 6. Top power grid
    :header-rows: 1

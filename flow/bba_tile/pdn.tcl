@@ -38,9 +38,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Units
 # ----------------------------------------------------------------------------
 
-# via stacks from the mesh down to each unit's M5 straps
+# via stacks from the mesh down to each unit's M5 straps. The grid's halo is
+# narrower than the rows' above and below the units, so that the core's M5
+# straps still cross the outer rail of the rows next to them
 define_pdn_grid -name units -macro -cells $unit_master -voltage_domains CORE \
-  -orient $unit_orientations -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -orient $unit_orientations -halo [list $macro_halo $unit_grid_halo_y $macro_halo $unit_grid_halo_y]
 add_pdn_connect -grid units -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
 # ----------------------------------------------------------------------------

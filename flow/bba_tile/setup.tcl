@@ -37,6 +37,7 @@ set east_margin       12.0
 set pll_keepout       10.0
 set pll_pin_margin    0.4
 set macro_halo        1.08
+set unit_grid_halo_y  0.54
 set core_margin       1.08
 
 # scan chains: synchronizer first stages by name, and the serpentine's

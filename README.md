@@ -116,9 +116,10 @@ Open, each listed in signoff/pending with its figure and cause:
 
 - the top's IR drop on VSS: 5.78% (40.5 mV) in the strip's bottom row above the south
   units and 34.7 mV in its top row below the north units, whose VSS rails stand on the
-  edge of the units' grid halo and reach the grid only in the channels; the rows must
-  be cut one row farther from the units, or the halo narrowed, then a new layout;
-  elsewhere VSS drops 7.8 mV at most, VDD 1.28% and VDD_PLL 0.23%;
+  edge of the units' grid halo and reach the grid only in the channels; the halo is
+  narrowed to 0.54 um above and below the units since, which gives every rail its vias
+  at the floorplan stage, and awaits a new layout and a whole run; elsewhere VSS drops
+  7.8 mV at most, VDD 1.28% and VDD_PLL 0.23%;
 - three V0.M1.AUX.3 DRC markers where the router's M1 joins a cell's M1 around a V0;
 - the top level's cells exceed the size bar (56,281 against 54,000 logic cells);
 - a whole sign-off run of the top with the crossing entry removed (the check passes
