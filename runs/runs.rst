@@ -289,6 +289,17 @@ of its own.
      - DRC 3 markers (open), routing passed
      - 56,281 logic
      - v3_top_signoff.rst
+   * - T7
+     - eedc93a
+     - bba_tile
+     - GDS, ECO
+     - +28.2
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 90,177 placed, 72%
+     - t6_top_grid.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

@@ -73,3 +73,13 @@ session, four at a time):
 
 The unit clock pins spread over 13.3 ps at SS and 10.9 ps at FF. The grid's effect on
 DRC and IR drop is judged by the next whole sign-off run, not here.
+
+Layout T7
+=========
+
+Commit eedc93a narrowed the units' grid halo to 0.54 um above and below them, after
+run V3 found the VSS rails of the strip rows beside the unit rows cut off from the M5
+straps. make final-bba_tile rebuilt the top from the floorplan: the floorplan stage
+no longer warns of a rail without vias, the router left no marker, and the flow's
+setup slack is +28.2 ps, with 90,177 cells at 72% and 7.7% SLVT. Layout T7 has had no
+sign-off run, flat timing or drop analysis yet.
