@@ -28,11 +28,12 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
-set top_layer [lindex [split $signal_layers -] end]
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] end]
 for {set round 1} {$round <= $route_rounds} {incr round} {
   detailed_route \
     -output_drc           $report_dir/5_eco_drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer $bottom_layer \
     -top_routing_layer    $top_layer
   if {![router_violations $report_dir/5_eco_drc.rpt]} break
 }

@@ -39,12 +39,16 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 # A call that leaves markers is followed by another, which goes on from
-# its wires
-set top_layer [lindex [split $signal_layers -] end]
+# its wires. The router keeps to the global router's layers, M2 and up:
+# with M1 open to it, it reached a few pins by an M1 stub to a via beside
+# the pin, whose M1 then crossed the cell's own M1 over a V0, so that the V0
+# was no longer as wide as the M1 around it (rule V0.M1.AUX.3, runs V2, V3)
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer    [lindex [split $signal_layers -] end]
 for {set round 1} {$round <= $route_rounds} {incr round} {
   detailed_route \
     -output_drc           $report_dir/5_route_drc.rpt \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer $bottom_layer \
     -top_routing_layer    $top_layer
   if {![router_violations $report_dir/5_route_drc.rpt]} break
 }
