@@ -451,7 +451,10 @@ channels of 12 at most, a strip of 50 to 75, a die of 1.8:1 to 2.2:1, the PLL co
 keep-out and routing blockage (all of the PLL but a pin access strip of 0.5 at its
 edges), and routing layers up to M5 in the unit and M7 at the top. Given the top's
 routed DEF (make check-pll-routing), it also requires that no signal wire or via on M1
-to M7 enter the PLL beyond that strip. For scan it traces every chain from its scan_in port through buffers, and at the
+to M7 enter the PLL beyond that strip. At the top, signals are routed on M2 to M7 by
+both routers since layout T8: with M1 open to the detailed router, a few of its M1
+stubs crossed a cell pin's M1 over a V0, which the kit's rule V0.M1.AUX.3 forbids
+(run V3). For scan it traces every chain from its scan_in port through buffers, and at the
 top through the unit's chains, and requires the following:
 
 * no plain flop, and no asynchronous-reset flop outside a reset synchronizer;

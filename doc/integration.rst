@@ -62,11 +62,11 @@ The ingress, egress and descriptor ports are timed on core_clk, which the tile's
 PLL makes from ref_clk. Neighbouring logic must be clocked from core_clk_out, the
 forwarded core clock, and balanced to it. The port budgets count from the mean arrival
 of core_clk at the tile's registers. Table 2 gives the offset of core_clk_out from
-that mean on the routed layout T6, in functional mode, with the early and late arrivals
+that mean on the routed layout T8, in functional mode, with the early and late arrivals
 of the port taken about their midpoint, as make forwarded-clock reports it. A negative
 offset means that core_clk_out leaves ahead of the mean.
 
-.. list-table:: Table 2. Forwarded clock against the register mean (layout T6)
+.. list-table:: Table 2. Forwarded clock against the register mean (layout T8)
    :header-rows: 1
 
    * - Corner
@@ -74,15 +74,15 @@ offset means that core_clk_out leaves ahead of the mean.
      - core_clk_out, early to late
      - Offset
    * - SS
-     - 414.6 ps
-     - 369.8 to 422.8 ps
-     - -18.3 ps
+     - 443.3 ps
+     - 386.5 to 441.4 ps
+     - -29.4 ps
    * - FF
-     - 256.4 ps
-     - 227.8 to 259.2 ps
-     - -12.9 ps
+     - 276.3 ps
+     - 239.3 to 272.2 ps
+     - -20.6 ps
 
-Times count from the PLL's output pin. The falling edge of core_clk_out keeps 48.3 ps
+Times count from the PLL's output pin. The falling edge of core_clk_out keeps 29.1 ps
 of slack at SS against its check at the next rising edge.
 
 APB, ref_clk and both resets are asynchronous to core_clk. The scan ports are timed

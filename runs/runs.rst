@@ -299,7 +299,40 @@ of its own.
      - 0
      - 0 router markers
      - 90,177 placed, 72%
-     - t6_top_grid.rst
+     - t6_top_grid.rst, t8_top_route_m2.rst
+   * - F6
+     - 2b37a3d
+     - both, flat
+     - flat timing, PASS (layout T7)
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - t8_top_route_m2.rst
+   * - T8
+     - 733f016
+     - bba_tile
+     - GDS, ECO
+     - +23.9
+     - 0
+     - +13.2 shift (ECO stage)
+     - 0
+     - 0 router markers, no signal M1
+     - 90,157 placed, 71%
+     - t8_top_route_m2.rst
+   * - F7
+     - 733f016
+     - both, flat
+     - flat timing, PASS (layout T8)
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - t8_top_route_m2.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
