@@ -333,6 +333,39 @@ of its own.
      -
      -
      - t8_top_route_m2.rst
+   * - R1
+     - 1f7d17d
+     - both
+     - GDS, rebuilt from an empty build folder (layout T8)
+     - +23.9 top (flow)
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 90,157 placed, 71%
+     - r1_clean_rebuild.rst
+   * - U5
+     - 1f7d17d
+     - stream_unit
+     - GDS, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 13,036 logic
+     - r1_clean_rebuild.rst
+   * - F8
+     - 1f7d17d
+     - both, flat
+     - flat timing, PASS (layout T8, rebuilt)
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - r1_clean_rebuild.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
