@@ -366,6 +366,17 @@ of its own.
      -
      -
      - r1_clean_rebuild.rst
+   * - V4
+     - 1f7d17d
+     - bba_tile
+     - GDS, whole sign-off, SIGNOFF OPEN (size alone)
+     - +36.8
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 judged markers
+     - 56,281 logic
+     - v4_top_signoff.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
