@@ -256,5 +256,8 @@ bba_tile     exceptions and constrained  sdc:derate, because the unit's stand-in
                                          own views, one for each corner, will replace it.
 ===========  ==========================  =========================================================
 
-Slack, clock latencies and reference pins are judged only on a layout, so the budgets
-of sections 5 and 6 are not yet checked against a clock tree.
+Slack, clock latencies and reference pins are judged only on a layout, so the early
+runs leave the budgets of sections 5 and 6 unchecked against a clock tree. On the
+routed layouts, the unit's whole run U5 and the top's whole run V4 pass slack, clocks,
+exceptions and constrained in both modes, and sdc with the units' own views (22 of 22
+items at the top).

@@ -343,7 +343,9 @@ strip's bottom row and 34.7 mV in its top row. Those rows' outer VSS rails lie o
 edge of the units' grid halo (1.08), where the M5 straps stop, so they reach the grid
 only in the channels. The units' grid now has a halo of 0.54 above and below them,
 half the rows' halo, so the core's M5 straps cross those rails; at the floorplan stage
-every rail has its vias. No layout has been built from it yet.
+every rail has its vias. Layouts T7 and T8 are built from it, and run V4 on layout T8
+finds 8.9 mV (1.28%) on VDD and 7.9 mV (1.12%) on VSS, both at the units, and 1.6 mV
+(0.23%) on VDD_PLL.
 
 .. list-table:: Table 6. Top power grid
    :header-rows: 1

@@ -10,50 +10,51 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-The design is **not signed off**. Both levels are laid out to GDS at full size. The
-streaming unit is signed off (SIGNOFF PASS, run U4, on the RTL as it stands). The top
-level's second whole sign-off run (V3, layout T6) ended in SIGNOFF FAIL with 25
-checks passed: its timing, clocks, routing, LVS, gate-level runs, equivalence and
-register pairing pass, IR drop on VSS fails in the two rows of the strip beside the
-unit rows, a stale crossing entry failed (removed since), and size and three DRC
-markers stay open. The figures come from the runs in [runs/](runs/runs.rst), each at
-the commit named; layout figures at the top are those of layout T6, built at commit
-8c97766. The project's own checks where the sign-off command measures nothing (flat
-timing, the clock across both levels, scan shift, the four-state reset check, the
-floorplan, the PLL's routing and the Vt share) are named as such.
+The design is **not signed off**: one sign-off item stays open. Both levels are laid
+out to GDS at full size. The streaming unit is signed off (SIGNOFF PASS, run U5). The
+top level's third whole sign-off run (V4, on layout T8) ended in SIGNOFF OPEN with 28
+checks passed: timing, clocks, DRC, LVS, routing, IR drop, crossings, gate-level runs,
+equivalence and register pairing pass, and the size check alone stays open (56,281
+logic cells against a bar of 54,000). Every figure below comes from a run in
+[runs/](runs/runs.rst) at the commit named; both levels were rebuilt from an empty
+build folder at commit 1f7d17d (run R1), which gave layout T8 again, and runs U5, V4
+and F8 judged that build. The project's own checks where the sign-off command
+measures nothing (flat timing, the clock across both levels, scan shift, the
+four-state reset check, the floorplan, the PLL's routing and the Vt share) are named
+as such.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes, on the RTL of the assertion change | U4 | 3405b7c |
-| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed: IR drop on VSS in two rows (open) and crossings on a stale entry (removed since; passes alone, top_fix3); size and DRC open | V3 | 3405b7c |
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U4 | 3405b7c |
-| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +34.2 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the top's own paths) | V3 | 3405b7c |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) | F5 | 8c97766 |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 468.1 ps (SS), 288.4 ps (FF) | F5 | 8c97766 |
-| Clock skew across both levels | at most 100 ps | 57.1 ps (SS), 33.3 ps (FF) at flops and SRAMs | F5 | 8c97766 |
-| Spread at the unit clock pins | 25 ps | 13.3 ps (SS), 10.9 ps (FF) | F5 | 8c97766 |
-| Forwarded clock core_clk_out | offset stated for integration | -18.3 ps (SS) and -12.9 ps (FF) from the register mean, 48.3 ps slack on its check (make forwarded-clock) | T6 | e88b973 |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U4, V3 | 3405b7c |
-| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V3 | 3405b7c |
-| Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches | V3 | 3405b7c |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, control draw passed | U4 | 3405b7c |
-| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20 | V3 | 3405b7c |
-| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,036 logic cells | U4 | 3405b7c |
-| Cells, bba_tile own | 18,000 planned, 54,000 bar | 56,281 logic cells (open) | V3 | 3405b7c |
-| SLVT share | at most 28% | 8.6% unit (placed), 6.7% top (routed, layout T6) | U1, T6 | 8c97766 |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes | U5 | 1f7d17d |
+| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, both modes; size open | V4 | 1f7d17d |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U5 | 1f7d17d |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +36.8 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V4 | 1f7d17d |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | F8 | 1f7d17d |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 494.8 ps (SS), 308.6 ps (FF) | F8 | 1f7d17d |
+| Clock skew across both levels | at most 100 ps | 54.5 ps (SS), 32.3 ps (FF) at flops and SRAMs | F8 | 1f7d17d |
+| Spread at the unit clock pins | 25 ps | 9.4 ps (SS), 7.9 ps (FF) | F8 | 1f7d17d |
+| Forwarded clock core_clk_out | offset stated for integration | -29.4 ps (SS) and -20.6 ps (FF) from the register mean, 29.1 ps slack on its check at SS (make forwarded-clock) | R1 | 1f7d17d |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U5, V4 | 1f7d17d |
+| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V4 | 1f7d17d |
+| Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V4, U5 | 1f7d17d |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20 | U5 | 1f7d17d |
+| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20 | V4 | 1f7d17d |
+| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,036 logic cells | U5 | 1f7d17d |
+| Cells, bba_tile own | 18,000 planned, 54,000 bar | 56,281 logic cells (open) | V4 | 1f7d17d |
+| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 7.7% of 90,157 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | R1 | 1f7d17d |
 | Unit utilization | 54% | 56.5% (cells, taps and macros) | U1 | 2fc536a |
 | Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | P2 | 4ba9da8 |
-| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | T6 | d9a18ef |
-| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip (make check-pll-routing) | T6 | d9a18ef |
+| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | R1 | 1f7d17d |
+| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,071,118 (make check-pll-routing) | R1 | 1f7d17d |
 | Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | B1 | 2fc536a |
-| IR drop, unit | 0.5% | 0.23% | U4 | 3405b7c |
-| IR drop, top, fed at the bumps | 1.5% | VDD 1.28%, VDD_PLL 0.23%; VSS 5.78% in the strip's two rows beside the unit rows (open), 1.12% at the units | V3 | 3405b7c |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers | U4 | 3405b7c |
-| DRC, LVS and routing, top | clean | LVS and routing pass; DRC: 3 V0.M1.AUX.3 markers where the router's M1 meets cell pins (open), the grid's markers of run V2 gone | V3 | 3405b7c |
-| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (placed netlists of layout T6, make check-scan-shift) | T6 | d9a18ef |
-| No control output unknown after reset | passes | passes on the RTL of the assertion change (make check-reset-x) | | d9a18ef |
+| IR drop, unit | 0.5% | 0.23% | U5 | 1f7d17d |
+| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23% | V4 | 1f7d17d |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers | U5 | 1f7d17d |
+| DRC, LVS and routing, top | clean | DRC, LVS and routing pass (V4); 0 router markers and no signal wire on M1 after the routing stage (T8, R1) | V4, R1 | 1f7d17d |
+| Scan shift through every chain | passes | 4 unit chains and 8 top chains (5,761 to 5,763 flops) pass (make check-scan-shift) | R1 | 1f7d17d |
+| No control output unknown after reset | passes | passes (make check-reset-x) | R1 | 1f7d17d |
 
 ## Use
 
@@ -105,34 +106,34 @@ byte-identical; its reason is run V2's gate-level failure.
 
 Closed: the specification, interface and review table, the scheduler protocol
 models, the RTL of both levels, the testbench with its twelve runs, constraints by
-mode, the streaming unit's layout and sign-off (SIGNOFF PASS), the top level's layout
-to GDS with its timing, clocks, routing, LVS, gate-level runs, equivalence and
-register pairing passing sign-off, flat timing across both levels, clock insertion and
-skew across both levels, the forwarded clock's offset, scan shift through every chain,
-the four-state reset check, the floorplan checks with the PLL's routing, and the
-hand-off views of both levels.
+mode, the streaming unit's layout and sign-off (SIGNOFF PASS, run U5), the top
+level's layout to GDS with every sign-off check but size passing in run V4 (timing,
+clocks, DRC, LVS, routing, IR drop at the bumps, crossings, gate-level runs,
+equivalence and register pairing), flat timing across both levels, clock insertion
+and skew across both levels, the forwarded clock's offset, scan shift through every
+chain, the four-state reset check, the floorplan checks with the PLL's routing, and
+the hand-off views of both levels.
 
-Open, each listed in signoff/pending with its figure and cause:
+Open, listed in signoff/pending with its figure and cause:
 
-- the top's IR drop on VSS: 5.78% (40.5 mV) in the strip's bottom row above the south
-  units and 34.7 mV in its top row below the north units, whose VSS rails stand on the
-  edge of the units' grid halo and reach the grid only in the channels; the halo is
-  narrowed to 0.54 um above and below the units since, which gives every rail its vias
-  at the floorplan stage, and awaits a new layout and a whole run; elsewhere VSS drops
-  7.8 mV at most, VDD 1.28% and VDD_PLL 0.23%;
-- three V0.M1.AUX.3 DRC markers where the router's M1 joins a cell's M1 around a V0;
-- the top level's cells exceed the size bar (56,281 against 54,000 logic cells);
-- a whole sign-off run of the top with the crossing entry removed (the check passes
-  alone on layout T6, partial run top_fix3).
+- the top level's cells exceed the size bar: 56,281 against 54,000 logic cells (runs
+  V2 to V4). About 12,000 of its 17,266 flops hold storage that the specification
+  requires; closing the gap takes an RTL change after the freeze, a new layout and a
+  whole run of both levels.
 
 Weaknesses found and not yet answered: three mutants survive in the unit's own draw
 and are argued or proved equivalent (a last-product flag stuck high, the address
-generator's reset value, a coefficient modulo field of zero), one in the tile's draw
-only moves a round-robin pointer by a cycle; the tile's Liberty views carry no arcs
-for the ports on the PLL-generated core clock, which integration must time from the
-netlist, SPEF and SDC; flat timing uses one extraction corner for SS and FF, as the
-flow's reports do; the bump array (20 um for each rail, pads taken as 8 um) is the
-project's assumption and must be confirmed by the package; the drop analysis feeds
-each unit strap at its ends and middle, and the top's grid is laid to put a stack at
-one end of each, so the figure depends on that model of the units; the assertions'
-reset flag relies on the simulator keeping declared start values.
+generator's reset value, a coefficient modulo field of zero); two survive in the
+tile's draw, a write-crossbar round-robin mask bit that moves one egress word by a
+cycle and a read control FIFO count bit argued equivalent without a finished proof;
+the sign-off command's register pairing is no full proof at either level (3,021 of
+25,742 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random
+cycles, runs V4 and U5); its DRC deck ran on 314 of the top's 1,568 windows, as the
+command draws them; the tile's Liberty views carry no arcs for the ports on the
+PLL-generated core clock, which integration must time from the netlist, SPEF and SDC;
+flat timing uses one extraction corner for SS and FF, as the flow's reports do; the
+bump array (20 um for each rail, pads taken as 8 um) is the project's assumption and
+must be confirmed by the package; the drop analysis feeds each unit strap at its ends
+and middle, and the top's grid is laid to put a stack at one end of each, so the
+figure depends on that model of the units; the assertions' reset flag relies on the
+simulator keeping declared start values.
