@@ -77,13 +77,27 @@ flat-timing-case:
 # Sign-off, one level at a time
 # ----------------------------------------------------------------------------
 
-signoff: signoff-stream_unit signoff-bba_tile handoff-bba_tile check-pll-routing
+# The project's own checks on the final layouts of both levels come first
+# (flat timing, scan shift, the four-state reset check, the floorplan and PLL
+# routing checks, the Vt share, the forwarded clock), then the sign-off
+# command whole, one level at a time, at the release bars, under which an
+# open item fails, then the hand-off views of both levels. The release run
+# adds --record to SIGNOFF_FLAGS, which rewrites runs/signoff.csv
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_RUN   := signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+.PHONY: own-checks
+own-checks: flat-timing check-scan-shift check-reset-x check-floorplan check-floorplan-bba_tile \
+    check-pll-routing check-vt forwarded-clock
+
+signoff: own-checks signoff-stream_unit signoff-bba_tile handoff-stream_unit handoff-bba_tile
 
 signoff-stream_unit: final-stream_unit views-stream_unit handoff-stream_unit
-	signoff run signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit
+	$(SIGNOFF_RUN) signoff/stream_unit.toml --out $(BUILD)/signoff/stream_unit
 
 signoff-bba_tile: signoff-stream_unit final-bba_tile check-bumps check-bumps-case
-	signoff run signoff/bba_tile.toml --out $(BUILD)/signoff/bba_tile
+	$(SIGNOFF_RUN) signoff/bba_tile.toml --out $(BUILD)/signoff/bba_tile
 
 # The bump feed points are committed beside the sign-off configuration, and
 # must match those of the floorplan just built

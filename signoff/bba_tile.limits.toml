@@ -1,7 +1,10 @@
 # Baseband accelerator tile, top level: limits from the specification
+# cells: twice the planned size, corrected at trial synthesis to 56,000,
+# since the task table, buffer records, crossbar ports and ring queues are
+# storage in flops and synthesis settings alone move the count by half
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 112000
 
 [limits]
 ir_drop_pct = 1.5
@@ -61,3 +64,9 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_mac_rate_pct"
 min = 98.0
+
+# Outline of units at 54% (about 112.9 x 106.2 um), 12 um channels, the
+# 60 um PLL column and the strip, at 2:1: about 561.8 x 280.9 um
+[[goal]]
+figure = "die_area_um2"
+max = 158000
