@@ -20,6 +20,7 @@ all: place-bba_tile
 include tools/tools.mk
 include flow/flow.mk
 include formal/model.mk
+include formal/survivors.mk
 
 # ----------------------------------------------------------------------------
 # Function checks

@@ -562,6 +562,20 @@ write. Each cycle the slice chooses:
 3. A write that is not forced, and has not waited two cycles, waits if its SRAM is that
    of the granted read.
 
-A read or unit write therefore waits a bounded time as long as ingress into the bank
-stays below one write per cycle. Acknowledges of ring writes go to the ring writer, one
-bit per bank.
+Round-robin is the same rule for reads and for unit writes. The slice keeps the number
+of the requester that it granted last, and picks the lowest-numbered requester above it,
+or, when none is above, the lowest-numbered requester. For unit writes the requesters
+are the waited unit writes when there is one, else every unit write. Reads and writes keep one record
+each. After reset the record is cleared, so that the lowest-numbered requester goes
+first. Waited unit writes and the other unit writes share the one write record, and a
+pick that waits for a read or a queue write leaves the record unchanged.
+
+The grant order is seen at the tile's ports only in the timing of the units' writes,
+acknowledges and task completions. Apart from the bounds in this section and the read
+latency of section 9, that timing is free: the testbench checks data, order of
+responses and the latency bound, not the cycle of each grant. The round-robin rule
+itself is proved on the picker (make check-survivors).
+
+Because of this order, a read or unit write waits a bounded time as long as ingress
+into the bank stays below one write per cycle. Acknowledges of ring writes go to the
+ring writer, one bit per bank.

@@ -1,0 +1,139 @@
+# ============================================================================
+# survivors.mk  Formal proofs for the surviving mutants
+# ============================================================================
+
+SURVIVOR_DIR   := build/survivors
+SURVIVOR_SBY   := formal/survivors
+SURVIVOR_CASES := tests/cases/survivors
+
+# ----------------------------------------------------------------------------
+# Proofs that must pass, as sby file and task
+# ----------------------------------------------------------------------------
+
+SURVIVOR_PROOFS := \
+  rr_pick_rule.n8 \
+  rr_pick_rule.n9 \
+  read_bank_latency.latency \
+  read_control_bound.bound \
+  mac_total_equiv.survivor \
+  addr_reset_equiv.survivor
+
+# Survivor E's proof ends undecided at its time-out, so it stands apart as a
+# listed miss: check-survivors-open fails until it is decided
+SURVIVOR_OPEN := \
+  task_modulo_equiv.survivor
+
+SURVIVOR_LABEL_rr_pick_rule.n8           := A  round-robin rule, N = 8
+SURVIVOR_LABEL_rr_pick_rule.n9           := A  round-robin rule, N = 9
+SURVIVOR_LABEL_read_bank_latency.latency := B  read bank answers a grant 5 cycles later
+SURVIVOR_LABEL_read_control_bound.bound  := B  read control count at most 11
+SURVIVOR_LABEL_mac_total_equiv.survivor  := C  lane 0 total valid, last5 stuck at 1
+SURVIVOR_LABEL_addr_reset_equiv.survivor := D  product reset value 16
+SURVIVOR_LABEL_task_modulo_equiv.survivor := E  coefficient modulo 0 decoded as 0
+
+# ----------------------------------------------------------------------------
+# Bad cases, each must end with a failed assertion
+# ----------------------------------------------------------------------------
+
+SURVIVOR_FAULTS := \
+  rr_pick_rule.case_n8 \
+  rr_pick_rule.case_n9 \
+  read_bank_latency.case_short \
+  read_control_bound.unit_boundary \
+  read_control_bound.case_blocked \
+  mac_total_equiv.case_result \
+  addr_reset_equiv.case_credits \
+  task_modulo_equiv.free_inputs \
+  task_modulo_equiv.case_high
+
+SURVIVOR_LABEL_rr_pick_rule.case_n8             := A  rule on the survivor, N = 8
+SURVIVOR_LABEL_rr_pick_rule.case_n9             := A  rule on the survivor, N = 9
+SURVIVOR_LABEL_read_bank_latency.case_short     := B  read bank response one stage early
+SURVIVOR_LABEL_read_control_bound.unit_boundary := B  count at the free unit boundary
+SURVIVOR_LABEL_read_control_bound.case_blocked  := B  request_blocked stuck at 0
+SURVIVOR_LABEL_mac_total_equiv.case_result      := C  result_valid without last5
+SURVIVOR_LABEL_addr_reset_equiv.case_credits    := D  credit reset bit 4 inverted
+SURVIVOR_LABEL_task_modulo_equiv.free_inputs    := E  survivor without the stated assumptions
+SURVIVOR_LABEL_task_modulo_equiv.case_high      := E  modulo bit 8 set for nonzero fields
+
+.PHONY: check-survivors check-survivors-open check-survivors-case survivor-copies
+
+# ----------------------------------------------------------------------------
+# Mutant copies
+# ----------------------------------------------------------------------------
+# Each patch names its RTL file on the "--- a/" line and is applied to a
+# copy in its own folder. GNU patch will not write through the symbolic
+# link that build can be, so the copy is written from standard output.
+survivor-copies:
+	@mkdir -p $(SURVIVOR_DIR)
+	@for case in $(SURVIVOR_CASES)/*.patch; do \
+	  name=$$(basename $$case .patch); \
+	  source=$$(sed -n 's#^--- a/##p' $$case); \
+	  test -f "$$source" || { echo "ERROR: $$case names no RTL file"; exit 1; }; \
+	  rm -rf $(SURVIVOR_DIR)/$$name; \
+	  mkdir -p $(SURVIVOR_DIR)/$$name; \
+	  patch --quiet --fuzz=0 -o - $$source $$case > $(SURVIVOR_DIR)/$$name/$$(basename $$source) \
+	    || { echo "ERROR: $$case does not apply to $$source"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# Every run is one single-threaded engine, so make -jN takes N cores at
+# most. sby resolves the [files] paths from its working folder, so it runs
+# in the folder of the .sby files. The time is sby's elapsed clock time.
+survivor_run = (cd $(SURVIVOR_SBY) && sby -f -d $(CURDIR)/$(SURVIVOR_DIR)/$(1) $(basename $(1)).sby \
+  $(patsubst .%,%,$(suffix $(1)))) > $(SURVIVOR_DIR)/$(1).log 2>&1
+
+survivor_time = $$(sed -n 's/.*summary: Elapsed clock time \[H:MM:SS (secs)\]: [0-9:]* (\([0-9]*\)).*/\1/p' \
+  $(SURVIVOR_DIR)/$(1).log | tail -n 1)
+
+survivor_step = $$(sed -n 's/.*summary: *failed assertion.* step \([0-9]*\).*/\1/p' $(SURVIVOR_DIR)/$(1).log | head -n 1)
+
+survivor_prove = if $(call survivor_run,$(1)) && grep -q 'DONE (PASS, rc=0)' $(SURVIVOR_DIR)/$(1).log; then \
+    echo "PASS  $(SURVIVOR_LABEL_$(1))  ($(1), $(call survivor_time,$(1)) s)"; \
+  else \
+    echo "FAIL  $(SURVIVOR_LABEL_$(1))  ($(1), $$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $(SURVIVOR_DIR)/$(1).log | tail -n 1), see $(SURVIVOR_DIR)/$(1).log)"; \
+  fi;
+
+survivor_refute = if ! $(call survivor_run,$(1)) \
+    && grep -q 'DONE (FAIL, rc=2)' $(SURVIVOR_DIR)/$(1).log \
+    && grep -q 'summary: *failed assertion' $(SURVIVOR_DIR)/$(1).log; then \
+    echo "FAILS as required  $(SURVIVOR_LABEL_$(1))  ($(1), step $(call survivor_step,$(1)), $(call survivor_time,$(1)) s)"; \
+  else \
+    echo "ERROR  $(SURVIVOR_LABEL_$(1)) did not end with a failed assertion  ($(1), see $(SURVIVOR_DIR)/$(1).log)"; \
+  fi;
+
+# Each run writes its one line to a result file, so that make -j can run
+# them side by side and every line is printed even when one fails.
+survivor-proof-%: survivor-copies
+	@rm -f $(SURVIVOR_DIR)/$*.result
+	@{ $(call survivor_prove,$*) } > $(SURVIVOR_DIR)/$*.result; cat $(SURVIVOR_DIR)/$*.result
+
+survivor-case-%: survivor-copies
+	@rm -f $(SURVIVOR_DIR)/$*.result
+	@{ $(call survivor_refute,$*) } > $(SURVIVOR_DIR)/$*.result; cat $(SURVIVOR_DIR)/$*.result
+
+check-survivors: $(addprefix survivor-proof-,$(SURVIVOR_PROOFS))
+	@failed=0; \
+	for proof in $(SURVIVOR_PROOFS); do \
+	  grep -q '^PASS ' $(SURVIVOR_DIR)/$$proof.result || failed=1; \
+	done; \
+	test $$failed -eq 0 || echo "ERROR: a survivor proof did not pass"; \
+	exit $$failed
+
+check-survivors-open: $(addprefix survivor-proof-,$(SURVIVOR_OPEN))
+	@failed=0; \
+	for proof in $(SURVIVOR_OPEN); do \
+	  grep -q '^PASS ' $(SURVIVOR_DIR)/$$proof.result || failed=1; \
+	done; \
+	test $$failed -eq 0 || echo "ERROR: a survivor proof did not pass"; \
+	exit $$failed
+
+check-survivors-case: $(addprefix survivor-case-,$(SURVIVOR_FAULTS))
+	@failed=0; \
+	for fault in $(SURVIVOR_FAULTS); do \
+	  grep -q '^FAILS as required ' $(SURVIVOR_DIR)/$$fault.result || failed=1; \
+	done; \
+	test $$failed -eq 0 || echo "ERROR: a bad case did not fail"; \
+	exit $$failed
