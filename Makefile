@@ -34,7 +34,7 @@ test:
 # ----------------------------------------------------------------------------
 
 ci: test place-stream_unit equiv-stream_unit early-stream_unit early-bba_tile check-floorplan check-vt \
-    check-bumps-case flat-timing-case
+    check-bumps-case flat-timing-case port-timing-case handoff-manifest-case
 
 # SLVT share of the placed unit and the synthesized top; the bad case must fail
 check-vt: place-stream_unit synth-bba_tile
@@ -73,6 +73,37 @@ flat-timing-case:
 	  --unit-netlist $(FLAT_CASES)/stream_unit.v --unit-spef $(FLAT_CASES)/stream_unit.spef
 	grep -x "ERROR: missing input: top SPEF '$(FLAT_CASES)/absent.spef'" \
 	  $(BUILD)/flat_timing/case_missing_spef/ss_func/session.log
+
+# ----------------------------------------------------------------------------
+# Core-clock port timing for integration
+# ----------------------------------------------------------------------------
+# One timer session a corner on the routed top netlist and SPEF, with the
+# unit's timing view of the same corner. The case names a port that the
+# tile does not have, and must fail before any timing is read
+.PHONY: port-timing port-timing-case
+
+PORT_TIMING := $(BUILD)/port_timing
+PORT_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SDC=constraints/bba_tile/func.sdc
+
+$(PORT_TIMING)/%.txt: scripts/port_timing.tcl constraints/bba_tile/func.sdc \
+    $(BUILD)/bba_tile/6_final.v $(BUILD)/bba_tile/6_final.spef $(BUILD)/stream_unit/views/stream_unit_%.lib
+	@mkdir -p $(dir $@)
+	$(PORT_ENV) PORT_CORNER=$(shell echo $* | tr a-z A-Z) PORT_REPORT=$@ \
+	  TOP_NETLIST=$(BUILD)/bba_tile/6_final.v TOP_SPEF=$(BUILD)/bba_tile/6_final.spef \
+	  UNIT_LIB=$(BUILD)/stream_unit/views/stream_unit_$*.lib PLL_LIB=views/pll/bba_pll_$*.lib \
+	  sta -no_init -exit scripts/port_timing.tcl > $(PORT_TIMING)/$*.log 2>&1 || { tail -20 $(PORT_TIMING)/$*.log; exit 1; }
+	cat $@
+
+port-timing: $(PORT_TIMING)/ss.txt $(PORT_TIMING)/ff.txt
+
+port-timing-case: synth-bba_tile
+	@mkdir -p $(PORT_TIMING)/case
+	! $(PORT_ENV) PORT_CORNER=SS PORT_REPORT=$(PORT_TIMING)/case/ss.txt \
+	  PORT_GROUPS='egress out {egress_tdata* egress_tkeep*}' \
+	  TOP_NETLIST=$(BUILD)/bba_tile/synth/synth.v TOP_SPEF=none \
+	  UNIT_LIB=$(BUILD)/bba_tile/synth/stream_unit_standin.lib PLL_LIB=views/pll/bba_pll_ss.lib \
+	  sta -no_init -exit scripts/port_timing.tcl > $(PORT_TIMING)/case/ss.log 2>&1
+	grep -x "ERROR: port group egress: 'egress_tkeep\*' matches no port" $(PORT_TIMING)/case/ss.log
 
 # ----------------------------------------------------------------------------
 # Sign-off, one level at a time

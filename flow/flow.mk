@@ -130,8 +130,15 @@ $(UNIT_VIEWS)/stream_unit.v: $(UNIT_DIR)/6_final.v
 $(UNIT_VIEWS)/stream_unit.spef: $(UNIT_DIR)/6_final.spef
 	cp $< $@
 
-$(UNIT_VIEWS)/stream_unit.sdc: $(call stamps,$(UNIT_SETUP) flow/stream_unit/handoff.tcl $(UNIT_DIR)/6_final.odb)
-	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV) HANDOFF_SDC=$@,flow/stream_unit/handoff.tcl,handoff_sdc)
+# One SDC a mode, each read alone on the routed database
+$(UNIT_VIEWS)/stream_unit_%.sdc: \
+    $(call stamps,$(UNIT_SETUP) flow/stream_unit/handoff.tcl constraints/stream_unit/%.sdc $(UNIT_DIR)/6_final.odb)
+	$(call run_stage,$(UNIT_DIR),$(UNIT_ENV) SDC_FILE=constraints/stream_unit/$*.sdc HANDOFF_SDC=$@,flow/stream_unit/handoff.tcl,handoff_sdc_$*)
+
+# The GDS is not copied. The hand-off names it by a relative link
+$(BUILD)/handoff/stream_unit/stream_unit.gds: $(UNIT_DIR)/6_final.gds
+	@mkdir -p $(dir $@)
+	ln -sfn $$(realpath --relative-to=$(dir $@) $<) $@
 
 PLL_VIEWS := $(wildcard views/pll/*)
 
@@ -144,10 +151,26 @@ $(BUILD)/handoff/stream_unit/%: $(UNIT_VIEWS)/%
 	cp $< $@
 
 HANDOFF_UNIT := $(addprefix $(BUILD)/handoff/stream_unit/,stream_unit.lef stream_unit_ss.lib stream_unit_tt.lib \
-                stream_unit_ff.lib stream_unit.v stream_unit.spef stream_unit.sdc)
+                stream_unit_ff.lib stream_unit.v stream_unit.spef stream_unit_func.sdc stream_unit_shift.sdc \
+                stream_unit.gds)
 HANDOFF_PLL  := $(patsubst views/pll/%,$(BUILD)/handoff/bba_pll/%,$(PLL_VIEWS))
 
-handoff-stream_unit: $(HANDOFF_UNIT) $(HANDOFF_PLL)
+# A manifest beside each level's views, with each view's checksum and size,
+# lets a receiver see that what arrived is what was built. It is written on
+# every call, since it names the checkout's commit
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),-modified)
+
+define manifest
+	$(PYTHON) scripts/handoff_manifest.py $(BUILD)/handoff/$(1) --commit $(HANDOFF_COMMIT) \
+	  --expect $(notdir $(2))
+endef
+
+.PHONY: handoff-manifest-stream_unit handoff-manifest-bba_tile handoff-manifest-case
+handoff-manifest-stream_unit: $(HANDOFF_UNIT) $(HANDOFF_PLL)
+	$(call manifest,stream_unit,$(HANDOFF_UNIT))
+	$(call manifest,bba_pll,$(HANDOFF_PLL))
+
+handoff-stream_unit: handoff-manifest-stream_unit
 
 floorplan-stream_unit: $(UNIT_DIR)/2_floorplan.odb
 place-stream_unit: $(UNIT_DIR)/3_place.odb
@@ -239,8 +262,9 @@ $(TOP_VIEWS)/bba_tile.spef: $(TOP_DIR)/6_final.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(TOP_VIEWS)/bba_tile.sdc: $(call stamps,$(TOP_SETUP) flow/bba_tile/handoff.tcl $(TOP_DIR)/6_final.odb)
-	$(call run_stage,$(TOP_DIR),$(TOP_ENV) HANDOFF_SDC=$@,flow/bba_tile/handoff.tcl,handoff_sdc)
+$(TOP_VIEWS)/bba_tile_%.sdc: \
+    $(call stamps,$(TOP_SETUP) flow/bba_tile/handoff.tcl constraints/bba_tile/%.sdc $(TOP_DIR)/6_final.odb)
+	$(call run_stage,$(TOP_DIR),$(TOP_ENV) SDC_FILE=constraints/bba_tile/$*.sdc HANDOFF_SDC=$@,flow/bba_tile/handoff.tcl,handoff_sdc_$*)
 
 $(BUILD)/handoff/bba_tile/%: $(TOP_VIEWS)/%
 	@mkdir -p $(dir $@)
@@ -260,9 +284,20 @@ $(BUILD)/handoff/bba_tile/bba_tile.gds: $(TOP_DIR)/6_final.gds
 # The top's netlist and SPEF hold the unit and the PLL as blocks, so their
 # views go with it
 HANDOFF_TOP := $(addprefix $(BUILD)/handoff/bba_tile/,bba_tile.lef bba_tile_ss.lib bba_tile_tt.lib \
-               bba_tile_ff.lib bba_tile.v bba_tile.spef bba_tile.sdc bba_tile.gds)
+               bba_tile_ff.lib bba_tile.v bba_tile.spef bba_tile_func.sdc bba_tile_shift.sdc bba_tile.gds)
 
-handoff-bba_tile: $(HANDOFF_TOP) $(HANDOFF_UNIT) $(HANDOFF_PLL)
+handoff-manifest-bba_tile: $(HANDOFF_TOP) handoff-manifest-stream_unit
+	$(call manifest,bba_tile,$(HANDOFF_TOP))
+
+handoff-bba_tile: handoff-manifest-bba_tile
+
+# The manifest must refuse a folder that lacks a view it expects
+handoff-manifest-case:
+	@mkdir -p $(BUILD)/checks/manifest_case
+	cp tests/cases/handoff_manifest/stream_unit.lef $(BUILD)/checks/manifest_case/
+	! $(PYTHON) scripts/handoff_manifest.py $(BUILD)/checks/manifest_case --expect stream_unit.lef stream_unit.gds \
+	  2> $(BUILD)/checks/manifest_case.txt
+	grep -qx 'ERROR: stream_unit.gds is missing' $(BUILD)/checks/manifest_case.txt
 
 # Offset of the forwarded clock from the register mean, for integration, in
 # one session a corner
