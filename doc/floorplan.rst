@@ -60,8 +60,16 @@ core. Table 1 gives the present outline.
    * - Die
      - 110.808 x 104.220
 
-The SRAM row sets the width of the present netlist, which has about half of the
-planned 26,000 cells. A unit of the planned size is square, about 125 wide.
+The SRAM row sets the width. The unit was first estimated at 26,000 cells, and its
+planned size was corrected to 13,000 cells at trial synthesis (plan, section 8), which
+is what the present netlist holds.
+
+The limits bound the unit's die at 12,000 um2. The same sum with the cell area that sign-off
+reports for the routed unit (2,705 um2 in run U5) gives 11,512 um2 of core at 54%,
+and about 11,990 um2 once the margin of 1.08 is added on every side. The present die of
+110.808 x 104.220 is 11,548 um2 (run U5). Its core was sized from the smaller cell area
+after scan and ahead of the tree, and the tree and repair raised the utilization to
+56.5% (run U1).
 
 2.2 SRAM row
 ------------
@@ -243,8 +251,13 @@ pins. Table 4 gives the present outline.
    * - Top's own cells after scan, with taps
      - 11,227 um2 (21% of the rows)
 
-The plan sized the strip at 20 for 18,000 top cells. The present top has about three
-times as many (58,000 after synthesis), and with a 20 strip the die was 2.40:1 and the
+The limits bound the tile's die at 158,000 um2. Eight units of about 112.9 x 106.2 at
+54%, with 12 channels, the 60 PLL column and a strip that makes the die 2:1, come to
+about 561.8 x 280.9. The present die of 553.392 x 276.480 is 153,002 um2 (run V4).
+
+The plan sized the strip at 20 for a first estimate of 18,000 top cells, which was
+corrected to 56,000 at trial synthesis (plan, section 8). The top has about three
+times the first estimate (58,000 after synthesis), and with a 20 strip the die was 2.40:1 and the
 trial global route found 18% of the die over what detailed routing can fill, along the
 unit pin edges in the strip. Each unit edge brings 459 pins into the strip, and the
 crossbars fan out across all eight. The taller strip adds some 22,500 um2 of rows where

@@ -220,10 +220,12 @@ Table 4 collects the budgets that the layout must meet.
      - one completion per cycle, all 32 entries, in one cycle
    * - SLVT share of cells
      - at most 28% (LVT base)
-   * - Cells
-     - 26,000 a unit and 18,000 at the top (sign-off limits 52,000 and 36,000)
+   * - Cells, planned after trial synthesis
+     - 13,000 a unit and 56,000 at the top (sign-off settings 26,000 and 112,000)
    * - Unit utilization, channels, outline
      - 54%, 12 um, about 2:1
+   * - Die area
+     - at most 12,000 um2 a unit and 158,000 um2 for the tile
    * - Layers
      - unit M1 to M5, top M1 to M7, M8 and M9 for power
    * - Clock insertion and skew
@@ -296,6 +298,22 @@ The RTL of both levels is frozen at commit d2624e6, the last commit that changed
 file under rtl/. Both levels were laid out to GDS from it. A later change to the RTL
 needs a reason from a sign-off report, a failing test or a review case, named in its
 commit.
+
+The planned sizes were corrected at the freeze from the trial syntheses, and the
+outline joined the limits. The first estimate of 26,000 cells a unit and 18,000 at the
+top came before the RTL. A unit with the two planned MAC lanes synthesized to 13,151
+cells in run S1, and synthesis settings alone moved that count by about half, so the
+unit is planned at 13,000 cells. The top synthesized to 76,106 cells in run S1, 58,176
+logic cells in run S3 and 56,274 in run S4. About 12,000 of its flops hold storage that
+the specification requires (the task table, the buffer records, the registered crossbar
+ports, the ring queues and the egress buffer), so the top is planned at 56,000 cells.
+The sign-off setting of each level is twice its planned size.
+
+The die-area goals follow from the floorplan. A unit at 54% utilization needs
+(2,705 um2 of cells + five SRAMs of 16.72 x 42 um) / 0.54 = 11,512 um2 of core, or
+about 11,990 um2 with the core margin, so its goal is 12,000 um2. The tile holds eight
+such units (about 112.9 x 106.2 um each) with 12 um channels, the 60 um PLL column and
+the strip, at 2:1, which gives about 561.8 x 280.9 um and a goal of 158,000 um2.
 
 One change has been made since the freeze, at commit 81a1148. Run V2's gate-level runs
 of the synthesized top from random start 3 stopped at time 0 on an assertion of the
