@@ -351,6 +351,143 @@ foreach {side check} $sides {
 }
 
 # ----------------------------------------------------------------------------
+# Unit port budgets
+# ----------------------------------------------------------------------------
+
+# The unit keeps 200 ps from an input pin to its register and 150 ps from
+# its register to an output pin, both counted from the mean arrival of the
+# mode's clock at the unit's own registers, as its constraints count them,
+# with the setup uncertainty inside the unit's share. An input pin keeps
+# (required - (mean + period - 30 - 200)) of its budget, an output pin
+# (mean + 150 - arrival). Scan is timed in shift mode alone, where scan_en
+# is free. Each group gives its worst pin of the eight units, and the hold
+# slack of paths through its pins
+set budget_clock [expr {$mode eq "func" ? "core_clk" : "test_clk"}]
+set budget_groups [expr {$mode eq "func" ? {
+  task_in        in  {task_valid task_data*}
+  task_out       out {task_ready}
+  done_in        in  {done_ready}
+  done_out       out {done_valid done_task}
+  read_request   out {rd_req_valid rd_req_bank* rd_req_addr*}
+  read_ready     in  {rd_req_ready}
+  read_response  in  {rd_rsp_valid rd_rsp_data*}
+  write_request  out {wr_req_valid wr_req_bank* wr_req_addr* wr_req_data* wr_req_slot}
+  write_ready    in  {wr_req_ready}
+  wr_ack         in  {wr_ack*}
+  bank_in        in  {bank_rd_valid bank_rd_addr* bank_wr_valid bank_wr_addr* bank_wr_data*}
+  bank_out       out {bank_rd_rsp_valid bank_rd_rsp_data*}
+} : {
+  scan_in        in  {scan_in*}
+  scan_out       out {scan_out*}
+}}]
+set clock [get_clocks -quiet $budget_clock]
+if {$clock eq ""} {
+  fail [list "$budget_clock is not defined in $::env(TOP_SDC)"]
+}
+set budget_period [sta::time_sta_ui [$clock period]]
+
+proc pin_figure {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fail [list "[get_full_name $pin] has no timed $property"]
+  }
+  return $value
+}
+
+# Mean arrival of each unit's flops, midway between early and late. Clock
+# gates and SRAMs are left out, as the constraints' own mean leaves them
+set unit_arrivals [dict create]
+foreach pin [all_registers -rise_clock $budget_clock -edge_triggered -clock_pins] {
+  set unit [lindex [split [get_full_name $pin] /] 0]
+  if {$unit ni $unit_names} continue
+  set cell [get_property [$pin instance] ref_name]
+  if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+  dict lappend unit_arrivals $unit \
+    [expr {([pin_figure $pin arrival_min_rise] + [pin_figure $pin arrival_max_rise]) / 2.0}]
+}
+set unit_means [dict create]
+foreach name $unit_names {
+  if {![dict exists $unit_arrivals $name]} {
+    fail [list "no flop of $name is clocked by $budget_clock"]
+  }
+  set times [dict get $unit_arrivals $name]
+  dict set unit_means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set means [dict values $unit_means]
+result budget_reference $budget_clock [format %.2f $budget_period] \
+  [format %.2f [tcl::mathfunc::min {*}$means]] [format %.2f [tcl::mathfunc::max {*}$means]]
+
+foreach {group direction patterns} $budget_groups {
+  set budget_slacks {}
+  set hold_slacks {}
+  set unread 0
+  set wanted [expr {$direction eq "in" ? "input" : "output"}]
+  foreach name $unit_names {
+    set mean [dict get $unit_means $name]
+    foreach pattern $patterns {
+      set pins [get_pins -quiet $name/$pattern]
+      if {$pins eq ""} {
+        fail [list "unit port group $group: $name/$pattern matches no pin"]
+      }
+      foreach port_pin $pins {
+        # The flat netlist has no timing point at a hierarchical pin. The
+        # unit's first leaf pins stand in for it: the port buffer's input
+        # for an input, its output for an output
+        set leaves {}
+        set loads 0
+        set connected [$port_pin connected_pin_iterator]
+        while {[$connected has_next]} {
+          set leaf [$connected next]
+          if {[$leaf is_top_level_port]} {
+            if {[get_property $leaf direction] eq "output"} {
+              incr loads
+            }
+            continue
+          }
+          if {![$leaf is_leaf]} continue
+          set inside [string match $name/* [get_full_name $leaf]]
+          set leaf_direction [get_property $leaf direction]
+          if {$inside && $leaf_direction eq $wanted} {
+            lappend leaves $leaf
+          }
+          # A scan output can feed the same unit's next scan input
+          if {$leaf_direction eq "input"} {
+            incr loads
+          }
+        }
+        $connected finish
+        if {![llength $leaves]} {
+          fail [list "unit port group $group: [get_full_name $port_pin] has no $wanted leaf pin inside $name"]
+        }
+        # An output that neither a cell nor a port of the top reads has no
+        # check to keep a budget for
+        if {$direction eq "out" && !$loads} {
+          incr unread
+          continue
+        }
+        foreach pin $leaves {
+          foreach edge {rise fall} {
+            set late [pin_figure $pin arrival_max_$edge]
+            if {$direction eq "in"} {
+              set required [expr {$late + [pin_figure $pin slack_max_$edge]}]
+              lappend budget_slacks [expr {$required - ($mean + $budget_period - 30 - 200)}]
+            } else {
+              lappend budget_slacks [expr {$mean + 150 - $late}]
+            }
+            lappend hold_slacks [pin_figure $pin slack_min_$edge]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $budget_slacks]} {
+    fail [list "unit port group $group: no pin of the eight units is timed"]
+  }
+  result budget_$group $direction [format %.2f [tcl::mathfunc::min {*}$budget_slacks]] \
+    [format %.2f [tcl::mathfunc::min {*}$hold_slacks]] unread $unread
+}
+
+# ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 
