@@ -13,7 +13,9 @@ The tile is handed over as a hard block. Table 1 lists what make builds for chip
 integration and where. Every view is built from the committed sources; none is
 committed. make handoff-bba_tile gathers the tile's views under build/handoff/bba_tile,
 with the unit's and the PLL's beside them, since the tile's netlist and SPEF hold
-both as blocks.
+both as blocks. Each of the three folders gets a manifest.txt that lists every view
+with its SHA-256 checksum and size and names the commit of the checkout, so that a
+receiver can see that what arrived is what was built.
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
@@ -22,7 +24,7 @@ both as blocks.
      - stream_unit
      - bba_tile
    * - GDS
-     - build/stream_unit/6_final.gds
+     - build/handoff/stream_unit/stream_unit.gds, a link to build/stream_unit/6_final.gds
      - build/handoff/bba_tile/bba_tile.gds, a link to build/bba_tile/6_final.gds
    * - LEF abstract
      - build/handoff/stream_unit/stream_unit.lef
@@ -37,17 +39,17 @@ both as blocks.
    * - SPEF
      - build/handoff/stream_unit/stream_unit.spef
      - build/handoff/bba_tile/bba_tile.spef
-   * - SDC
-     - build/handoff/stream_unit/stream_unit.sdc, with the port budgets resolved on the
-       routed tree
-     - build/handoff/bba_tile/bba_tile.sdc, resolved the same way
+   * - SDC, by mode
+     - build/handoff/stream_unit/stream_unit_{func,shift}.sdc, each with the port budgets
+       resolved on the routed tree
+     - build/handoff/bba_tile/bba_tile_{func,shift}.sdc, resolved the same way
 
 The tile's Liberty views time the APB ports against apb_clk and the resets against
 apb_clk and ref_clk. The ingress, egress and descriptor ports, core_clk_out and the scan
 ports carry capacitances and limits but no arcs, because their clock starts at the
 PLL's output inside the tile and a timing view takes arcs only from clocks that enter
 at a port. Integration must time those ports from the netlist, the SPEF and the
-resolved SDC. The views' setup and hold arcs hold the 5% derate of the constraints,
+resolved SDC, and section 2 gives the figures that the tile itself reads there. The views' setup and hold arcs hold the 5% derate of the constraints,
 and their clock-to-output arcs do not, so a derate at chip level must not be applied
 to the checks again.
 
@@ -85,6 +87,83 @@ offset means that core_clk_out leaves ahead of the mean.
 Times count from the PLL's output pin. The falling edge of core_clk_out keeps 29.1 ps
 of slack at SS against its check at the next rising edge.
 
+make port-timing reads the routed top's netlist and SPEF with the unit's timing view
+of the same corner, one corner a session in functional mode, and gives the timing of
+each core-clock port group at the tile's pins against the edge of core_clk_out at its
+pin. It reads core_clk_out at 386.5 to 441.6 ps (SS) and 239.3 to 272.3 ps (FF), within
+0.2 ps of Table 2, which the layout tool's own timer reads. For each figure the edge of
+core_clk_out that is worse for it is taken, so that the port's own early-late spread
+is included: the late edge for an input's latest arrival and for an output's earliest
+change, the early edge for an input's hold and an output's latest arrival. Table 3
+gives the figures of run PT1 on layout T8 (commit 1f7d17d, which run W1 rebuilt to
+the same DEF and SPEF).
+
+.. list-table:: Table 3. Core-clock ports against core_clk_out (run PT1)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Figure
+     - SS
+     - FF
+   * - ingress_tdata, tvalid, tlast, tuser
+     - 70 in
+     - latest arrival / must hold until
+     - 546.2 / -143.0 ps
+     - 766.9 / -58.6 ps
+   * - ingress_tready
+     - 1 out
+     - stable from / changes after
+     - 565.6 / 370.5 ps
+     - 317.7 / 207.4 ps
+   * - egress_tdata, tvalid, tlast, tuser
+     - 74 out
+     - stable from / changes after
+     - 494.8 / 192.7 ps
+     - 292.0 / 99.7 ps
+   * - egress_tready
+     - 1 in
+     - latest arrival / must hold until
+     - 492.5 / -123.1 ps
+     - 724.2 / -51.7 ps
+   * - desc_data, desc_valid
+     - 65 in
+     - latest arrival / must hold until
+     - 583.9 / -56.1 ps
+     - 757.7 / -28.2 ps
+   * - desc_ready
+     - 1 out
+     - stable from / changes after
+     - 412.9 / 231.5 ps
+     - 235.2 / 134.4 ps
+
+A negative hold time means that the input may change before the edge of core_clk_out
+at the tile's pin. Every group keeps positive slack on both checks inside the tile
+(setup at least 38.9 ps at SS, hold at least 45.5 ps at FF, both on desc).
+
+A neighbour clocked from core_clk_out and balanced to it launches and captures on the
+edge of core_clk_out at the tile's pin. At SS, with 30 ps of uncertainty taken from
+each cycle of 1017.25 ps, the budgets are met as follows:
+
+- ingress: a source that delivers within its 360 ps arrives by 360 ps, and the tile
+  takes data up to 546.2 ps, which leaves 186.2 ps. Any clock-to-output delay meets
+  the hold time of -143.0 ps. ingress_tready is stable 565.6 ps after the edge, which
+  leaves 1017.25 - 30 - 565.6 = 421.7 ps for the source's wire and setup against its
+  360 ps.
+- egress: the tile's egress outputs are stable 494.8 ps after the edge, which leaves
+  1017.25 - 30 - 494.8 = 492.5 ps against the receiver's 400 ps, and they change no
+  earlier than 192.7 ps after the edge (99.7 ps at FF), which covers the receiver's
+  hold time. egress_tready may arrive up to 492.5 ps against its 400 ps.
+- descriptors: data and desc_valid may arrive up to 583.9 ps against the budget of
+  510 ps, and desc_ready is stable after 412.9 ps, which leaves 574.4 ps against 510.
+
+The least margin of each interface is thus 61.7 ps (ingress_tready), 92.5 ps (both
+egress directions) and 64.4 ps (desc_ready) at SS.
+
+The script fails on a group that matches no port, on a port that is no input or output
+as its group says, and on a port without a timed check at the corner. Its failing
+case names a port that the tile does not have (make port-timing-case, in CI).
+
 APB, ref_clk and both resets are asynchronous to core_clk. The scan ports are timed
 on test_clk in shift mode, with 3 ns outside each side.
 
@@ -106,3 +185,134 @@ Each unit port is registered on both sides, and the crossbar wire and arbitratio
 in the top's cycle. The unit keeps 200 ps from an input pin to its register and 150 ps
 from its register to an output pin; the derivation is in the constraints note,
 Baseband Accelerator Tile: Constraints.
+
+Table 4 gives what each port group keeps of its budget in the flat run F9 on the final
+layouts, the worst pin of the eight units. The budgets count from the mean arrival of
+core_clk (test_clk for scan) at the unit's own flops, with the 30 ps setup uncertainty
+inside the unit's share, as the unit's constraints count them. The flat netlist has no
+timing point at a unit pin, so the port buffer inside the unit stands for it: its
+input for an input port, its output for an output port. The hold column is the hold
+slack of the paths through those pins. Setup budgets are judged at SS and given at FF
+for reference.
+
+.. list-table:: Table 4. Unit port budgets in the flat run (run F9, worst of eight units)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Budget
+     - Kept at SS
+     - Kept at FF
+     - Hold at SS
+     - Hold at FF
+   * - task_valid, task_data
+     - 130 in
+     - 200 ps
+     - +31.0 ps
+     - +118.0 ps
+     - +123.9 ps
+     - +54.2 ps
+   * - task_ready
+     - 1 out
+     - 150 ps
+     - +11.6 ps
+     - +73.1 ps
+     - +157.6 ps
+     - +76.9 ps
+   * - done_ready
+     - 1 in
+     - 200 ps
+     - +12.0 ps
+     - +105.0 ps
+     - +247.1 ps
+     - +117.4 ps
+   * - done_valid, done_task
+     - 2 out
+     - 150 ps
+     - +7.4 ps
+     - +69.7 ps
+     - +98.8 ps
+     - +46.9 ps
+   * - rd_req_valid, bank, addr
+     - 14 out
+     - 150 ps
+     - -2.4 ps
+     - +67.4 ps
+     - +79.7 ps
+     - +36.8 ps
+   * - rd_req_ready
+     - 1 in
+     - 200 ps
+     - +20.1 ps
+     - +104.0 ps
+     - +295.3 ps
+     - +139.1 ps
+   * - rd_rsp_valid, rd_rsp_data
+     - 65 in
+     - 200 ps
+     - +36.5 ps
+     - +119.1 ps
+     - +94.0 ps
+     - +34.2 ps
+   * - wr_req_valid, bank, addr, data, slot
+     - 79 out
+     - 150 ps
+     - -3.0 ps
+     - +68.6 ps
+     - +52.1 ps
+     - +24.5 ps
+   * - wr_req_ready
+     - 1 in
+     - 200 ps
+     - +21.0 ps
+     - +101.2 ps
+     - +276.2 ps
+     - +131.2 ps
+   * - wr_ack
+     - 2 in
+     - 200 ps
+     - +24.1 ps
+     - +113.1 ps
+     - +177.3 ps
+     - +70.3 ps
+   * - bank_rd_valid, addr; bank_wr_valid, addr, data
+     - 86 in
+     - 200 ps
+     - +14.4 ps
+     - +113.0 ps
+     - +116.3 ps
+     - +40.3 ps
+   * - bank_rd_rsp_data
+     - 64 out
+     - 150 ps
+     - -3.1 ps
+     - +71.7 ps
+     - +68.0 ps
+     - +31.5 ps
+   * - scan_in (shift)
+     - 4 in
+     - 200 ps
+     - +65.8 ps
+     - +137.8 ps
+     - +144.7 ps
+     - +60.2 ps
+   * - scan_out (shift)
+     - 4 out
+     - 150 ps
+     - -7.5 ps
+     - +63.8 ps
+     - +144.7 ps
+     - +68.0 ps
+
+The output groups keep the least. The unit was signed off against a load of 4 fF on
+each output, and the top's wires to the crossbar load its output buffers more, so the
+read and write requests and the bank read data use up to 3.1 ps more than the 150 ps
+at SS, and the scan outputs by up to 7.5 ps in shift mode. Setup and hold across both levels
+still pass in the same run (setup +22.2 ps at SS, hold +7.1 ps at FF), so the overrun is
+taken from the top's share of the cycle, which has slack to spare. bank_rd_rsp_valid
+is not read by the top, which follows its own tag of each granted read, so it has no
+timed path and is left out of the bank group.
+
+The clock reaches the unit clock pins from 286.0 to 295.4 ps at SS and from 182.7 to
+190.6 ps at FF after the PLL's output pin, a spread of 9.4 and 7.9 ps against the 25 ps
+allowed (run F9).
