@@ -377,6 +377,83 @@ of its own.
      - 0 judged markers
      - 56,281 logic
      - v4_top_signoff.rst
+   * - W1
+     - f552863
+     - both
+     - GDS from a clean checkout, own checks PASS
+     - +23.9 (flow)
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 216,589 routed
+     - w1_release.rst
+   * - V5
+     - f552863
+     - bba_tile
+     - whole sign-off at the release bars, SIGNOFF FAIL (levels and record, from the run order)
+     - +36.8
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 judged markers
+     - 56,281 logic
+     - w1_release.rst
+   * - U6
+     - f552863
+     - stream_unit
+     - whole sign-off at the release bars, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 judged markers
+     - 13,036 logic
+     - w1_release.rst
+   * - PT1
+     - fda4205
+     - bba_tile
+     - core-clock port timing, SS and FF
+     - +38.9 (desc)
+     -
+     - +45.5 (FF, desc)
+     -
+     -
+     -
+     - f9_port_timing.rst
+   * - F9
+     - 54b9f45
+     - both, flat
+     - flat timing with unit port budgets, PASS
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - f9_port_timing.rst
+   * - D1
+     - f552863
+     - both
+     - DRC on further window draws, PASS
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - d1_drc_seeds.rst
+   * - M1
+     - 78439ca
+     - both
+     - survivor proofs: A to D pass, every bad case fails; E undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     - Surviving Mutant Proofs, section 5
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

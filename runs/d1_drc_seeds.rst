@@ -1,0 +1,86 @@
+.. ============================================================================
+.. d1_drc_seeds.rst  DRC on further window draws of both levels
+.. ============================================================================
+
+=================================================
+Run D1: DRC on Further Window Draws
+=================================================
+
+The sign-off command's DRC runs the kit's deck on a drawn share of each die's windows:
+36 of the unit's 132 and 314 of the top's 1,568. Runs U5, V4 and the release runs drew
+the default set. Run D1 ran the drc check alone on the final layouts of both levels
+(layout T8, whose DEF and GDS contents run W1 rebuilt unchanged) with further seeds,
+each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/stream_unit.toml --only drc --seed 1 -j 2 --out build/signoff/drc_unit_seed1
+   signoff run signoff/stream_unit.toml --only drc --seed 2 -j 2 --out build/signoff/drc_unit_seed2
+   signoff run signoff/bba_tile.toml --only drc --seed 1 -j 5 --out build/signoff/drc_top_seed1
+
+Table 1 gives each draw. A window is identified here by the centre of its cell and wire
+shapes, rounded to 2 um, read from the window streams that the check cuts. Markers in
+the rules that stock blocks break too are counted by the command and not judged.
+
+.. list-table:: Table 1. DRC draws of both levels
+   :header-rows: 1
+
+   * - Level
+     - Seed
+     - Run
+     - Windows
+     - Shared with the default draw
+     - Judged markers
+     - Stock-rule markers (rules)
+     - Time
+   * - stream_unit
+     - default
+     - U5
+     - 36 of 132
+     -
+     - 0
+     - 10,559 (15)
+     - in the whole run
+   * - stream_unit
+     - 1
+     - D1
+     - 36 of 132
+     - 17
+     - 0
+     - 9,996 (15)
+     - 1,397 s
+   * - stream_unit
+     - 2
+     - D1
+     - 36 of 132
+     - 19
+     - 0
+     - 10,573 (14)
+     - 1,366 s
+   * - bba_tile
+     - default
+     - V4
+     - 314 of 1,568
+     -
+     - 0
+     - 161,841 (20)
+     - in the whole run
+   * - bba_tile
+     - 1
+     - D1
+     - 314 of 1,568
+     - 205
+     - 0
+     - 162,671 (19)
+     - 8,930 s
+
+Every draw passed: the GDS holds every wire, via, pin and cell of the database, and
+no marker lies in a rule that the kit's stock blocks keep. No new marker appeared, so
+nothing needed a fix. The draws are not uniform: seed 1 of the top shares 205 of its
+314 windows with the default draw, so the two together cover 422 of the top's 1,568
+windows (27%).
+
+The top's second further seed was not run. One draw of the top takes about 13
+core-hours of DRC (314 windows of about 2.5 minutes each), and with the release runs
+on the same machine the first further draw alone took most of the session. The unit's
+three draws together cover 66 of its 132 windows.

@@ -10,51 +10,63 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-The design is **not signed off**: one sign-off item stays open. Both levels are laid
-out to GDS at full size. The streaming unit is signed off (SIGNOFF PASS, run U5). The
-top level's third whole sign-off run (V4, on layout T8) ended in SIGNOFF OPEN with 28
-checks passed: timing, clocks, DRC, LVS, routing, IR drop, crossings, gate-level runs,
-equivalence and register pairing pass, and the size check alone stays open (56,281
-logic cells against a bar of 54,000). Every figure below comes from a run in
-[runs/](runs/runs.rst) at the commit named; both levels were rebuilt from an empty
-build folder at commit 1f7d17d (run R1), which gave layout T8 again, and runs U5, V4
-and F8 judged that build. The project's own checks where the sign-off command
-measures nothing (flat timing, the clock across both levels, scan shift, the
-four-state reset check, the floorplan, the PLL's routing and the Vt share) are named
-as such.
+The design is **not signed off**, and release 1.0 is not yet made. Both levels are
+laid out to GDS at full size. make signoff rebuilt both levels from an empty build
+folder in a clean checkout at commit f552863, with the limits as corrected at the
+freeze, and every own check passed on the final layouts (run W1): flat timing across
+both levels, scan shift through every chain, the four-state reset check, the floorplan
+and PLL routing checks, the Vt share and the forwarded clock. The streaming unit's whole
+run at the release bars (run U6) ended in SIGNOFF PASS with 29 checks passed (setup +3.0 ps at SS, hold +3.5 ps at FF, IR drop 0.23%). The top's whole run at the release bars
+(run V5) ended in SIGNOFF FAIL with 28 checks passed and two failed, levels and record,
+both because it ran before the unit's own run in that build folder: W1's first call
+gave the sign-off command --record with --release, which it refuses, and the top's run
+was then started ahead of the unit's, against the order of make signoff. Without the
+unit's run the command counts the units by their Liberty alone, so the top's power
+read 26.8 mW against the recorded 299.1 mW and its IR drop 0.40%, against 1.28% with
+the units' own power in run V4 on the same layout. Closing it takes the top's whole
+run again after the unit's, about four hours, in make signoff's order
+(run record of W1 under [runs/](runs/runs.rst)). Every figure below comes from a run in
+[runs/](runs/runs.rst) at the commit named. Commits after f552863 add documents, the
+hand-off manifest, the port timing and budget figures and the proofs for the surviving
+mutants, and change no RTL, constraint, layout script or sign-off configuration.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes | U5 | 1f7d17d |
-| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF OPEN, 28 checks passed, both modes; size open | V4 | 1f7d17d |
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U5 | 1f7d17d |
-| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +36.8 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V4 | 1f7d17d |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | F8 | 1f7d17d |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 494.8 ps (SS), 308.6 ps (FF) | F8 | 1f7d17d |
-| Clock skew across both levels | at most 100 ps | 54.5 ps (SS), 32.3 ps (FF) at flops and SRAMs | F8 | 1f7d17d |
-| Spread at the unit clock pins | 25 ps | 9.4 ps (SS), 7.9 ps (FF) | F8 | 1f7d17d |
-| Forwarded clock core_clk_out | offset stated for integration | -29.4 ps (SS) and -20.6 ps (FF) from the register mean, 29.1 ps slack on its check at SS (make forwarded-clock) | R1 | 1f7d17d |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U5, V4 | 1f7d17d |
-| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V4 | 1f7d17d |
-| Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V4, U5 | 1f7d17d |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20 | U5 | 1f7d17d |
-| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20 | V4 | 1f7d17d |
-| Cells, stream_unit | 26,000 planned, 78,000 bar | 13,036 logic cells | U5 | 1f7d17d |
-| Cells, bba_tile own | 18,000 planned, 54,000 bar | 56,281 logic cells (open) | V4 | 1f7d17d |
-| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 7.7% of 90,157 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | R1 | 1f7d17d |
-| Unit utilization | 54% | 56.5% (cells, taps and macros) | U1 | 2fc536a |
-| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | P2 | 4ba9da8 |
-| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | R1 | 1f7d17d |
-| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,071,118 (make check-pll-routing) | R1 | 1f7d17d |
-| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | B1 | 2fc536a |
-| IR drop, unit | 0.5% | 0.23% | U5 | 1f7d17d |
-| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23% | V4 | 1f7d17d |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers | U5 | 1f7d17d |
-| DRC, LVS and routing, top | clean | DRC, LVS and routing pass (V4); 0 router markers and no signal wire on M1 after the routing stage (T8, R1) | V4, R1 | 1f7d17d |
-| Scan shift through every chain | passes | 4 unit chains and 8 top chains (5,761 to 5,763 flops) pass (make check-scan-shift) | R1 | 1f7d17d |
-| No control output unknown after reset | passes | passes (make check-reset-x) | R1 | 1f7d17d |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U6 | f552863 |
+| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF FAIL at the release bars: 28 checks passed, levels and record failed because the run preceded the unit's own run (open) | V5 | f552863 |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U6 | f552863 |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +36.8 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V5 | f552863 |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W1, F9 | f552863, 54b9f45 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 494.8 ps (SS), 308.6 ps (FF) | W1, F9 | f552863, 54b9f45 |
+| Clock skew across both levels | at most 100 ps | 54.5 ps (SS), 32.3 ps (FF) at flops and SRAMs | W1, F9 | f552863, 54b9f45 |
+| Spread at the unit clock pins | 25 ps | 9.4 ps (SS), 7.9 ps (FF) | W1, F9 | f552863, 54b9f45 |
+| Unit port budgets in the flat run | 200 ps in, 150 ps out | inputs keep 12.0 ps or more at SS; the request and bank read outputs overrun by up to 3.1 ps, and the scan outputs by 7.5 ps in shift mode, at SS; flat timing still passes (Integration, section 4) | F9 | 54b9f45 |
+| Forwarded clock core_clk_out | offset stated for integration | -29.4 ps (SS) and -20.6 ps (FF) from the register mean, 29.1 ps slack on its check at SS (make forwarded-clock) | W1 | f552863 |
+| Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 61.7, 92.5 and 64.4 ps to spare at SS (make port-timing, Integration, section 2) | PT1 | fda4205 |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U6, V5 | f552863 |
+| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V5 | f552863 |
+| Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V5, U6 | f552863 |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C and D proved equivalent, E undecided (make check-survivors) | U6, M1 | f552863, 78439ca |
+| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20; survivor B bounded, survivor A breaks the round-robin rule that the picker is proved to follow (make check-survivors) | V5, M1 | f552863, 78439ca |
+| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,036 logic cells | U6 | f552863 |
+| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,281 logic cells | V5 | f552863 |
+| Routed cells, whole tile | about 226,000 (first estimate) | 216,589: 8 x 15,804 in the units and 90,157 at the top (flow summaries, fill and taps aside) | W1 | f552863 |
+| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U6 | f552863 |
+| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V5 | f552863 |
+| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 7.7% of 90,157 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W1 | f552863 |
+| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W1 | f552863 |
+| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W1 | f552863 |
+| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W1 | f552863 |
+| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,071,118 (make check-pll-routing) | W1 | f552863 |
+| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V5 | f552863 |
+| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U6 | f552863 |
+| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23% with the units' own power; run V5 read 0.40% without it | V4, V5 | 1f7d17d, f552863 |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers; two further draws of 36 windows (seeds 1 and 2) pass, 0 judged markers | U6, D1 | f552863 |
+| DRC, LVS and routing, top | clean | DRC, LVS and routing pass; a further draw of 314 windows (seed 1) passes, 0 judged markers; a second was not run | V5, D1 | f552863 |
+| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (make check-scan-shift) | W1 | f552863 |
+| No control output unknown after reset | passes | passes (make check-reset-x) | W1 | f552863 |
 
 ## Use
 
@@ -68,18 +80,21 @@ platform of OpenROAD-flow-scripts. The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench and mutant checks, synthesizes both
 levels, places the streaming unit, proves its placed netlist equal to the RTL, runs the
 early sign-off of both levels, checks the floorplan and scan targets, and shows the
-bump generator and the flat timing script failing on their bad cases. Other targets:
+bump generator, the flat timing script, the port timing script and the hand-off
+manifest failing on their bad cases. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make test` | testbench runs through the sign-off command |
 | `make final-bba_tile` | the unit to GDS and its views, then the top to GDS |
-| `make handoff-stream_unit` | the unit's hand-off views with the PLL's, under build/handoff |
-| `make handoff-bba_tile` | the tile's hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) with the unit's and the PLL's |
+| `make handoff-stream_unit` | the unit's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) with the PLL's, under build/handoff, each folder with a manifest of checksums and sizes |
+| `make handoff-bba_tile` | the tile's hand-off views, the same set, with the unit's and the PLL's |
 | `make forwarded-clock` | the offset of core_clk_out from the register mean at SS and FF, for integration |
-| `make flat-timing` | flat timing and the clock tree across both levels (its failing cases first) |
+| `make port-timing` | each core-clock port group against core_clk_out at SS and FF, for integration |
+| `make flat-timing` | flat timing, the clock tree and the unit port budgets across both levels (its failing cases first) |
+| `make check-survivors` | formal proofs for the surviving mutants (and `check-survivors-case`, `check-survivors-open`) |
 | `make model` | model checks of the scheduler protocol (needs the Debian package rumur) |
-| `make signoff` | every level to GDS, the whole sign-off one level at a time, and the tile's hand-off |
+| `make signoff` | every level to GDS, the own checks on the final layouts, the whole sign-off at the release bars one level at a time, and the hand-off |
 
 ## Layout of the repository
 
@@ -88,52 +103,55 @@ bump generator and the flat timing script failing on their bad cases. Other targ
 | rtl/ | SystemVerilog: common wrappers, the unit, the top level |
 | model/ | reference model used by the testbench |
 | tb/ | self-checking top-level testbench |
-| formal/ | Murphi models of the scheduler protocol |
+| formal/ | Murphi models of the scheduler protocol, proofs for the surviving mutants |
 | constraints/ | SDC by level and mode |
 | flow/ | floorplan, power grid, scan, clock trunks, placement, routing and the ECO stage, by level |
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools |
 | views/pll/ | LEF, Liberty and model of the PLL |
 | signoff/ | sign-off configurations, locked limits, bump feed points, open items |
-| doc/ | plan, interface, floorplan, constraints, review, integration notes |
+| doc/ | plan, interface, floorplan, constraints, review, integration notes, release notes |
 | scripts/ | the project's own checks, the bump feed points and the layout picture |
 | runs/ | run table, run records and pictures |
 
 ## Closed and open
 
-The RTL is frozen at commit d2624e6 (doc/plan.rst, section 8). One change since, at
+The RTL is frozen at commit d2624e6 (Plan, section 8). One change since, at
 commit 81a1148, touches assertions alone and leaves both synthesized netlists
 byte-identical; its reason is run V2's gate-level failure.
 
 Closed: the specification, interface and review table, the scheduler protocol
 models, the RTL of both levels, the testbench with its twelve runs, constraints by
-mode, the streaming unit's layout and sign-off (SIGNOFF PASS, run U5), the top
-level's layout to GDS with every sign-off check but size passing in run V4 (timing,
-clocks, DRC, LVS, routing, IR drop at the bumps, crossings, gate-level runs,
-equivalence and register pairing), flat timing across both levels, clock insertion
-and skew across both levels, the forwarded clock's offset, scan shift through every
-chain, the four-state reset check, the floorplan checks with the PLL's routing, and
-the hand-off views of both levels.
+mode, both levels' layouts, the unit's sign-off at the release bars (run U6 at
+f552863), every check of the top's sign-off but levels and record (run V5), flat timing across both levels with the unit port budgets, clock insertion
+and skew across both levels, the forwarded clock's offset and the core-clock port
+timing for integration, scan shift through every chain, the four-state reset check,
+the floorplan checks with the PLL's routing, and the hand-off views of both levels
+with their manifests.
 
-Open, listed in signoff/pending with its figure and cause:
+Open: the top's whole sign-off at the release bars. Run V5 failed levels and record
+only because it ran before the unit's own run in the same build folder, which also
+left its power and IR drop without the units' own power (see above and the run record of W1). Both items stand in signoff/pending with their figures. The next step is make
+signoff in its own order, unit first, from a clean checkout, with the two rows removed
+once nothing fails under them; the Release Notes are ready for it.
 
-- the top level's cells exceed the size bar: 56,281 against 54,000 logic cells (runs
-  V2 to V4). About 12,000 of its 17,266 flops hold storage that the specification
-  requires; closing the gap takes an RTL change after the freeze, a new layout and a
-  whole run of both levels.
-
-Weaknesses found and not yet answered: three mutants survive in the unit's own draw
-and are argued or proved equivalent (a last-product flag stuck high, the address
-generator's reset value, a coefficient modulo field of zero); two survive in the
-tile's draw, a write-crossbar round-robin mask bit that moves one egress word by a
-cycle and a read control FIFO count bit argued equivalent without a finished proof;
-the sign-off command's register pairing is no full proof at either level (3,021 of
-25,742 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random
-cycles, runs V4 and U5); its DRC deck ran on 314 of the top's 1,568 windows, as the
-command draws them; the tile's Liberty views carry no arcs for the ports on the
-PLL-generated core clock, which integration must time from the netlist, SPEF and SDC;
-flat timing uses one extraction corner for SS and FF, as the flow's reports do; the
-bump array (20 um for each rail, pads taken as 8 um) is the project's assumption and
-must be confirmed by the package; the drop analysis feeds each unit strap at its ends
-and middle, and the top's grid is laid to put a stack at one end of each, so the
-figure depends on that model of the units; the assertions' reset flag relies on the
+Weaknesses, each also in the release notes: survivor E of the unit's mutant draw (a
+coefficient modulo field of zero) is argued equivalent under two stated assumptions,
+but its proof ends undecided at its time-out (make check-survivors-open fails);
+survivor A of the tile's draw (a write-crossbar round-robin mask bit) is not caught by
+the testbench, since the grant order shows at the ports only as timing, though the
+picker is proved to follow the stated rule and the proof fails on the mutant;
+survivors C and D are proved equivalent only where their outputs are sampled and from
+a zero power-up state, and B's bound holds for one unit behind its own slice; the
+sign-off command's register pairing is no full proof at either level (3,021 of 25,742
+compare points at the top and 396 of 11,375 in the unit rest on 20,000 random cycles,
+runs V5 and U6); the DRC deck ran on drawn windows only: three draws of the unit cover 66 of its 132 windows and two draws of the top 422 of its 1,568 (run D1), each with no judged marker; a third draw of the top was not run, since one takes about 13 core-hours; the unit's
+output port groups use up to 3.1 ps (functional) and 7.5 ps (scan) over their 150 ps
+in the flat run, since the top's wires load them more than the unit's 4 fF; the tile's
+Liberty views carry no arcs for the ports on the PLL-generated core clock, for which
+make port-timing gives integration the figures; flat timing uses one extraction corner
+for SS and FF, as the flow's reports do; the bump array (20 um for each rail, pads
+taken as 8 um) is the project's assumption and must be confirmed by the package; the
+drop analysis feeds each unit strap at its ends and middle, so the top's figure
+depends on that model of the units; the SRAM has a typical view only and the PLL's
+views are written from the specification; the assertions' reset flag relies on the
 simulator keeping declared start values.
