@@ -155,6 +155,10 @@ HANDOFF_UNIT := $(addprefix $(BUILD)/handoff/stream_unit/,stream_unit.lef stream
                 stream_unit.gds)
 HANDOFF_PLL  := $(patsubst views/pll/%,$(BUILD)/handoff/bba_pll/%,$(PLL_VIEWS))
 
+# The SDC of each mode and its stamps come from pattern rules, so make would
+# take them for intermediate files and delete them after each call
+.PRECIOUS: $(UNIT_VIEWS)/stream_unit_%.sdc $(STAMPS)/%.sum
+
 # A manifest beside each level's views, with each view's checksum and size,
 # lets a receiver see that what arrived is what was built. It is written on
 # every call, since it names the checkout's commit
@@ -261,6 +265,8 @@ $(TOP_VIEWS)/bba_tile.v: $(TOP_DIR)/6_final.v
 $(TOP_VIEWS)/bba_tile.spef: $(TOP_DIR)/6_final.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+.PRECIOUS: $(TOP_VIEWS)/bba_tile_%.sdc
 
 $(TOP_VIEWS)/bba_tile_%.sdc: \
     $(call stamps,$(TOP_SETUP) flow/bba_tile/handoff.tcl constraints/bba_tile/%.sdc $(TOP_DIR)/6_final.odb)
