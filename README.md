@@ -27,8 +27,9 @@ the units' own power in run V4 on the same layout. Closing it takes the top's wh
 run again after the unit's, about four hours, in make signoff's order
 (run record of W1 under [runs/](runs/runs.rst)). Every figure below comes from a run in
 [runs/](runs/runs.rst) at the commit named. Commits after f552863 add documents, the
-hand-off manifest, the port timing and budget figures and the proofs for the surviving
-mutants, and change no RTL, constraint, layout script or sign-off configuration.
+hand-off manifest and SDC by mode, the port timing and budget figures, the proofs for
+the surviving mutants and the two open items in signoff/pending, and change no RTL,
+constraint, layout script or sign-off configuration.
 
 ## Targets and measured results
 
