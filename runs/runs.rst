@@ -443,6 +443,17 @@ of its own.
      - 0 judged markers
      -
      - d1_drc_seeds.rst
+   * - H1
+     - 53ac9f9
+     - both
+     - hand-off views and manifests of the W1 build
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release Notes, section 2
    * - M1
      - 78439ca
      - both

@@ -116,22 +116,23 @@ manifest failing on their bad cases. Other targets:
 
 ## Closed and open
 
-The RTL is frozen at commit d2624e6 (Plan, section 8). One change since, at
-commit 81a1148, touches assertions alone and leaves both synthesized netlists
-byte-identical; its reason is run V2's gate-level failure.
+The RTL is frozen at commit d2624e6 (Plan, section 8). One change since, at commit
+81a1148, touches assertions alone and leaves both synthesized netlists byte-identical;
+its reason is run V2's gate-level failure.
 
-Closed: the specification, interface and review table, the scheduler protocol
-models, the RTL of both levels, the testbench with its twelve runs, constraints by
-mode, both levels' layouts, the unit's sign-off at the release bars (run U6 at
-f552863), every check of the top's sign-off but levels and record (run V5), flat timing across both levels with the unit port budgets, clock insertion
-and skew across both levels, the forwarded clock's offset and the core-clock port
-timing for integration, scan shift through every chain, the four-state reset check,
-the floorplan checks with the PLL's routing, and the hand-off views of both levels
-with their manifests.
+Closed: the specification, interface and review table, the scheduler protocol models,
+the RTL of both levels, the testbench with its twelve runs, constraints by mode, both
+levels' layouts, the unit's sign-off at the release bars (run U6 at f552863), every
+check of the top's sign-off but levels and record (run V5), flat timing across both
+levels with the unit port budgets, clock insertion and skew across both levels, the
+forwarded clock's offset and the core-clock port timing for integration, scan shift
+through every chain, the four-state reset check, the floorplan checks with the PLL's
+routing, and the hand-off views of both levels with their manifests.
 
 Open: the top's whole sign-off at the release bars. Run V5 failed levels and record
 only because it ran before the unit's own run in the same build folder, which also
-left its power and IR drop without the units' own power (see above and the run record of W1). Both items stand in signoff/pending with their figures. The next step is make
+left its power and IR drop without the units' own power (see above and the run record
+of W1). Both items stand in signoff/pending with their figures. The next step is make
 signoff in its own order, unit first, from a clean checkout, with the two rows removed
 once nothing fails under them; the Release Notes are ready for it.
 
@@ -145,14 +146,16 @@ survivors C and D are proved equivalent only where their outputs are sampled and
 a zero power-up state, and B's bound holds for one unit behind its own slice; the
 sign-off command's register pairing is no full proof at either level (3,021 of 25,742
 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random cycles,
-runs V5 and U6); the DRC deck ran on drawn windows only: three draws of the unit cover 66 of its 132 windows and two draws of the top 422 of its 1,568 (run D1), each with no judged marker; a third draw of the top was not run, since one takes about 13 core-hours; the unit's
-output port groups use up to 3.1 ps (functional) and 7.5 ps (scan) over their 150 ps
-in the flat run, since the top's wires load them more than the unit's 4 fF; the tile's
-Liberty views carry no arcs for the ports on the PLL-generated core clock, for which
-make port-timing gives integration the figures; flat timing uses one extraction corner
-for SS and FF, as the flow's reports do; the bump array (20 um for each rail, pads
-taken as 8 um) is the project's assumption and must be confirmed by the package; the
-drop analysis feeds each unit strap at its ends and middle, so the top's figure
-depends on that model of the units; the SRAM has a typical view only and the PLL's
-views are written from the specification; the assertions' reset flag relies on the
-simulator keeping declared start values.
+runs V5 and U6); the DRC deck ran on drawn windows only: three draws of the unit cover
+66 of its 132 windows and two draws of the top 422 of its 1,568 (run D1), each with no
+judged marker; a third draw of the top was not run, since one takes about 13 core-
+hours; the unit's output port groups use up to 3.1 ps (functional) and 7.5 ps (scan)
+over their 150 ps in the flat run, since the top's wires load them more than the
+unit's 4 fF; the tile's Liberty views carry no arcs for the ports on the PLL-generated
+core clock, for which make port-timing gives integration the figures; flat timing uses
+one extraction corner for SS and FF, as the flow's reports do; the bump array (20 um
+for each rail, pads taken as 8 um) is the project's assumption and must be confirmed
+by the package; the drop analysis feeds each unit strap at its ends and middle, so the
+top's figure depends on that model of the units; the SRAM has a typical view only and
+the PLL's views are written from the specification; the assertions' reset flag relies
+on the simulator keeping declared start values.
