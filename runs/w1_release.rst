@@ -139,3 +139,21 @@ Its figures equal run U5's: setup +2.965 ps at SS (rst_n to the task queue), hol
 98.214% of branches, 27 of 30 and 20 of 20 mutants, 13,031 logic cells against the bar
 of 39,000, a die of 11,548 um2 against the goal of 12,000 and 34.05 mW on the workload.
 The record check passed against runs/signoff.csv, which is unchanged.
+
+5 Run V6: Top Checks after the Unit's Run
+=========================================
+
+To show that the order alone failed run V5, the checks that read the unit's own run
+were started again on the top in the same build folder after run U6, as a partial run
+(the sign-off command refuses --only with --release):
+
+.. code-block:: text
+
+   signoff run -j 8 --only power,ir,levels,record signoff/bba_tile.toml --out build/signoff/bba_tile_v6
+   PASS  power        5 of 5 items passed, 1196 s
+         note: each stream_unit counts with the 34.05 mW of its own run
+
+The power check now counts each unit with its own run, as in run V4. The run was
+stopped during the IR analysis, 35 minutes in, to end the session between runs, so
+ir, levels and record were not judged again. The top's whole run in make signoff's
+order remains the step that closes them.

@@ -23,7 +23,9 @@ gave the sign-off command --record with --release, which it refuses, and the top
 was then started ahead of the unit's, against the order of make signoff. Without the
 unit's run the command counts the units by their Liberty alone, so the top's power
 read 26.8 mW against the recorded 299.1 mW and its IR drop 0.40%, against 1.28% with
-the units' own power in run V4 on the same layout. Closing it takes the top's whole
+the units' own power in run V4 on the same layout. A partial run after the unit's (V6)
+counted each unit with its own run's 34.05 mW again, and was stopped before its IR
+analysis ended. Closing it takes the top's whole
 run again after the unit's, about four hours, in make signoff's order
 (run record of W1 under [runs/](runs/runs.rst)). Every figure below comes from a run in
 [runs/](runs/runs.rst) at the commit named. Commits after f552863 add documents, the
