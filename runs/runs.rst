@@ -410,6 +410,17 @@ of its own.
      - 0 judged markers
      - 13,036 logic
      - w1_release.rst
+   * - V6
+     - f552863
+     - bba_tile
+     - partial: power passes with the units' own runs; stopped during IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - w1_release.rst
    * - PT1
      - fda4205
      - bba_tile
