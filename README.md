@@ -134,9 +134,11 @@ routing, and the hand-off views of both levels with their manifests.
 Open: the top's whole sign-off at the release bars. Run V5 failed levels and record
 only because it ran before the unit's own run in the same build folder, which also
 left its power and IR drop without the units' own power (see above and the run record
-of W1). Both items stand in signoff/pending with their figures. The next step is make
-signoff in its own order, unit first, from a clean checkout, with the two rows removed
-once nothing fails under them; the Release Notes are ready for it.
+of W1). Their two rows are taken out of signoff/pending, which is now empty, ahead of
+make signoff in its own order, unit first, from a clean checkout at this commit: under
+the release bars an open item fails, so that run either passes both levels or fails
+where it misses. Until its record lands, the top stays not signed off; the Release
+Notes are ready for it.
 
 Weaknesses, each also in the release notes: survivor E of the unit's mutant draw (a
 coefficient modulo field of zero) is argued equivalent under two stated assumptions,
