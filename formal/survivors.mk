@@ -16,10 +16,16 @@ SURVIVOR_PROOFS := \
   read_bank_latency.latency \
   read_control_bound.bound \
   mac_total_equiv.survivor \
-  addr_reset_equiv.survivor
+  addr_reset_equiv.survivor \
+  task_modulo_pair.survivor \
+  task_modulo_pair.reach \
+  task_modulo_load.rule \
+  task_modulo_load.reach
 
-# Survivor E's proof ends undecided at its time-out, so it stands apart as a
-# listed miss: check-survivors-open fails until it is decided
+# The proof of survivor E on the whole miter ends undecided at its time-out,
+# so it stands apart as a listed miss: check-survivors-open fails until it is
+# decided. Survivor E is proved in two parts above (task_modulo_pair and
+# task_modulo_load)
 SURVIVOR_OPEN := \
   task_modulo_equiv.survivor
 
@@ -29,7 +35,11 @@ SURVIVOR_LABEL_read_bank_latency.latency := B  read bank answers a grant 5 cycle
 SURVIVOR_LABEL_read_control_bound.bound  := B  read control count at most 11
 SURVIVOR_LABEL_mac_total_equiv.survivor  := C  lane 0 total valid, last5 stuck at 1
 SURVIVOR_LABEL_addr_reset_equiv.survivor := D  product reset value 16
-SURVIVOR_LABEL_task_modulo_equiv.survivor := E  coefficient modulo 0 decoded as 0
+SURVIVOR_LABEL_task_modulo_equiv.survivor := E  coefficient modulo 0 decoded as 0, whole miter
+SURVIVOR_LABEL_task_modulo_pair.survivor  := E  part 1, outputs equal while no working slot is loaded
+SURVIVOR_LABEL_task_modulo_pair.reach     := E  part 1 reaches a request with 256 against 0
+SURVIVOR_LABEL_task_modulo_load.rule      := E  part 2, no load of the working slot
+SURVIVOR_LABEL_task_modulo_load.reach     := E  part 2 reaches a load beside a running task and a done
 
 # ----------------------------------------------------------------------------
 # Bad cases, each must end with a failed assertion
@@ -44,7 +54,10 @@ SURVIVOR_FAULTS := \
   mac_total_equiv.case_result \
   addr_reset_equiv.case_credits \
   task_modulo_equiv.free_inputs \
-  task_modulo_equiv.case_high
+  task_modulo_equiv.case_high \
+  task_modulo_pair.free_inputs \
+  task_modulo_pair.case_high \
+  task_modulo_load.free_inputs
 
 SURVIVOR_LABEL_rr_pick_rule.case_n8             := A  rule on the survivor, N = 8
 SURVIVOR_LABEL_rr_pick_rule.case_n9             := A  rule on the survivor, N = 9
@@ -55,6 +68,9 @@ SURVIVOR_LABEL_mac_total_equiv.case_result      := C  result_valid without last5
 SURVIVOR_LABEL_addr_reset_equiv.case_credits    := D  credit reset bit 4 inverted
 SURVIVOR_LABEL_task_modulo_equiv.free_inputs    := E  survivor without the stated assumptions
 SURVIVOR_LABEL_task_modulo_equiv.case_high      := E  modulo bit 8 set for nonzero fields
+SURVIVOR_LABEL_task_modulo_pair.free_inputs     := E  part 1 without the load rule
+SURVIVOR_LABEL_task_modulo_pair.case_high       := E  part 1, modulo bit 8 set for nonzero fields
+SURVIVOR_LABEL_task_modulo_load.free_inputs     := E  part 2 without the stated assumptions
 
 .PHONY: check-survivors check-survivors-open check-survivors-case survivor-copies
 
@@ -64,6 +80,8 @@ SURVIVOR_LABEL_task_modulo_equiv.case_high      := E  modulo bit 8 set for nonze
 # Each patch names its RTL file on the "--- a/" line and is applied to a
 # copy in its own folder. GNU patch will not write through the symbolic
 # link that build can be, so the copy is written from standard output.
+# Beside it stands a copy whose module is renamed with _mut, for the proofs
+# that hold the original and the mutant in one design.
 survivor-copies:
 	@mkdir -p $(SURVIVOR_DIR)
 	@for case in $(SURVIVOR_CASES)/*.patch; do \
@@ -74,6 +92,12 @@ survivor-copies:
 	  mkdir -p $(SURVIVOR_DIR)/$$name; \
 	  patch --quiet --fuzz=0 -o - $$source $$case > $(SURVIVOR_DIR)/$$name/$$(basename $$source) \
 	    || { echo "ERROR: $$case does not apply to $$source"; exit 1; }; \
+	  module=$$(sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $$source); \
+	  test -n "$$module" || { echo "ERROR: $$source declares no module"; exit 1; }; \
+	  sed 's/^module '"$$module"'\b/module '"$$module"'_mut/' $(SURVIVOR_DIR)/$$name/$$(basename $$source) \
+	    > $(SURVIVOR_DIR)/$$name/$$(basename $$source .sv)_mut.sv; \
+	  grep -q "^module $${module}_mut\b" $(SURVIVOR_DIR)/$$name/$$(basename $$source .sv)_mut.sv \
+	    || { echo "ERROR: $$name: no renamed copy of $$module"; exit 1; }; \
 	done
 
 # ----------------------------------------------------------------------------

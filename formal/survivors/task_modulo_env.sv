@@ -14,12 +14,17 @@ module task_modulo_env #(
   input  logic            request_blocked,
   input  logic            control_room,
   input  logic            credit_return,
-  output logic [139:0]    observed
+  output logic [139:0]    observed,
+  output logic            gen_active,
+  output logic            gen_task_slot,
+  output logic [1:0]      slot_load,
+  output logic            done_valid,
+  output logic            done_task,
+  output logic [1:0]      output_issued,
+  output logic [46:0]     probe
 );
 
   logic                task_ready;
-  logic                done_valid;
-  logic                done_task;
   logic                fire;
   logic [35:0]         request;
   logic                pending_valid;
@@ -31,9 +36,7 @@ module task_modulo_env #(
   logic                coef_write;
   logic [7:0]          coef_write_addr;
   logic [63:0]         coef_write_data;
-  logic [1:0]          slot_load;
   logic [1:0]          slot_busy;
-  logic [1:0]          output_issued;
 
   task_modulo_path u_path (
     .clk             (clk),
@@ -61,7 +64,10 @@ module task_modulo_env #(
     .coef_write_data (coef_write_data),
     .slot_load       (slot_load),
     .slot_busy       (slot_busy),
-    .output_issued   (output_issued)
+    .output_issued   (output_issued),
+    .gen_active      (gen_active),
+    .gen_task_slot   (gen_task_slot),
+    .probe           (probe)
   );
 
   // ------------------------------------------------------------------------

@@ -28,7 +28,10 @@ module task_modulo_path (
   output logic [63:0]      coef_write_data,
   output logic [1:0]   slot_load,
   output logic [1:0]   slot_busy,
-  output logic [1:0]   output_issued
+  output logic [1:0]   output_issued,
+  output logic         gen_active,
+  output logic         gen_task_slot,
+  output logic [46:0]  probe
 );
 
   logic [1:0][6:0]      entry_products_m1;
@@ -120,5 +123,22 @@ module task_modulo_path (
   assign slot_load     = u_task_queue.load;
   assign slot_busy     = u_task_queue.entry_valid;
   assign output_issued = {2{fire && last_product}} & {task_slot, !task_slot};
+  assign gen_active    = u_addr_gen.active;
+  assign gen_task_slot = task_slot;
+
+  // State for the helper invariants of task_modulo_load.sv, which is read
+  // apart from the RTL and so cannot name it
+  assign probe = {output_index,                                      // 46:40
+                  u_task_queue.g_slot_state[1].valid,                // 39
+                  u_task_queue.g_slot_state[0].valid,                // 38
+                  u_task_queue.g_slot_state[1].left,                 // 37:30
+                  u_task_queue.g_slot_state[0].left,                 // 29:22
+                  u_task_queue.ack_seen,                             // 21:20
+                  u_task_queue.order_valid,                          // 19:18
+                  u_task_queue.order_slot,                           // 17:16
+                  entry_count_m1[1],                                 // 15:9
+                  entry_count_m1[0],                                 // 8:2
+                  u_task_queue.g_entry[1].u_entry_gate.u_icg.enable_latch,  // 1
+                  u_task_queue.g_entry[0].u_entry_gate.u_icg.enable_latch}; // 0
 
 endmodule
