@@ -476,6 +476,17 @@ of its own.
      -
      -
      - Surviving Mutant Proofs, section 5
+   * - M2
+     - 103e5c2
+     - both
+     - survivor proofs: A to D and E in two parts pass, every bad case fails; E's whole miter undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     - Surviving Mutant Proofs, section 5
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

@@ -51,8 +51,8 @@ constraint, layout script or sign-off configuration.
 | MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U6, V5 | f552863 |
 | Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V5 | f552863 |
 | Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V5, U6 | f552863 |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C and D proved equivalent, E undecided (make check-survivors) | U6, M1 | f552863, 78439ca |
-| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20; survivor B bounded, survivor A breaks the round-robin rule that the picker is proved to follow (make check-survivors) | V5, M1 | f552863, 78439ca |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U6, M2 | f552863, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20; survivor B bounded, survivor A breaks the round-robin rule that the picker is proved to follow (make check-survivors) | V5, M2 | f552863, 103e5c2 |
 | Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,036 logic cells | U6 | f552863 |
 | Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,281 logic cells | V5 | f552863 |
 | Routed cells, whole tile | about 226,000 (first estimate) | 216,589: 8 x 15,804 in the units and 90,157 at the top (flow summaries, fill and taps aside) | W1 | f552863 |
@@ -141,9 +141,10 @@ where it misses. Until its record lands, the top stays not signed off; the Relea
 Notes are ready for it.
 
 Weaknesses, each also in the release notes: survivor E of the unit's mutant draw (a
-coefficient modulo field of zero) is argued equivalent under two stated assumptions,
-but its proof ends undecided at its time-out (make check-survivors-open fails);
-survivor A of the tile's draw (a write-crossbar round-robin mask bit) is not caught by
+coefficient modulo field of zero) is proved equivalent in two parts under two stated
+assumptions on the scheduler and the write master, which are not proved on them,
+while the proof on the whole miter still ends undecided at its time-out (make
+check-survivors-open fails); survivor A of the tile's draw (a write-crossbar round-robin mask bit) is not caught by
 the testbench, since the grant order shows at the ports only as timing, though the
 picker is proved to follow the stated rule and the proof fails on the mutant;
 survivors C and D are proved equivalent only where their outputs are sampled and from
