@@ -1,9 +1,9 @@
 .. ============================================================================
-.. d1_drc_seeds.rst  DRC on further window draws of both levels
+.. d1_drc_seeds.rst  DRC on further window draws of both levels, runs D1 and D2
 .. ============================================================================
 
 =================================================
-Run D1: DRC on Further Window Draws
+Runs D1 and D2: DRC on Further Window Draws
 =================================================
 
 The sign-off command's DRC runs the kit's deck on a drawn share of each die's windows:
@@ -18,9 +18,20 @@ each with its own output folder:
    signoff run signoff/stream_unit.toml --only drc --seed 2 -j 2 --out build/signoff/drc_unit_seed2
    signoff run signoff/bba_tile.toml --only drc --seed 1 -j 5 --out build/signoff/drc_top_seed1
 
-Table 1 gives each draw. A window is identified here by the centre of its cell and wire
-shapes, rounded to 2 um, read from the window streams that the check cuts. Markers in
-the rules that stock blocks break too are counted by the command and not judged.
+Run D2 is the top's second further seed, at commit b2d4e8d on the same layout, run
+beside the top's whole run of W2 in the other build folder:
+
+.. code-block:: text
+
+   signoff run signoff/bba_tile.toml --only drc --seed 2 -j 5 --out build/signoff/drc_top_seed2
+
+Table 1 gives each draw. A window is identified by the centre of its cell shapes
+(of its wire shapes if it has none), rounded to 2 um, read from the window streams
+that the check cuts, by ``scripts/drc_windows.py``; two windows of the top's default
+draw fall on one such centre, so the default draw counts 313 there. The counts of
+D2 come from that script at commit 02b551c, over the default draw of run W2 and the
+draws of runs D1 and D2. Markers in the rules that stock blocks break too are counted
+by the command and not judged.
 
 .. list-table:: Table 1. DRC draws of both levels
    :header-rows: 1
@@ -73,14 +84,20 @@ the rules that stock blocks break too are counted by the command and not judged.
      - 0
      - 162,671 (19)
      - 8,930 s
+   * - bba_tile
+     - 2
+     - D2
+     - 314 of 1,568
+     - 197 (215 with seed 1)
+     - 0
+     - 162,170 (20)
+     - 8,411 s
 
 Every draw passed: the GDS holds every wire, via, pin and cell of the database, and
 no marker lies in a rule that the kit's stock blocks keep. No new marker appeared, so
 nothing needed a fix. The draws are not uniform: seed 1 of the top shares 205 of its
-314 windows with the default draw, so the two together cover 422 of the top's 1,568
-windows (27%).
-
-The top's second further seed was not run. One draw of the top takes about 13
-core-hours of DRC (314 windows of about 2.5 minutes each), and with the release runs
-on the same machine the first further draw alone took most of the session. The unit's
-three draws together cover 66 of its 132 windows.
+314 windows with the default draw, and seed 2 shares 197 with the default draw and
+215 with seed 1, so the three together cover 500 of the top's 1,568 windows (32%).
+The unit's three draws together cover 66 of its 132 windows (50%). The windows that
+no draw covered, 1,068 at the top and 66 in the unit, are not judged by any run. One
+draw of the top takes about 10 to 13 core-hours of DRC.

@@ -454,6 +454,17 @@ of its own.
      - 0 judged markers
      -
      - d1_drc_seeds.rst
+   * - D2
+     - b2d4e8d
+     - bba_tile
+     - DRC on the top's seed 2 draw, PASS; three top draws cover 500 of 1,568 windows
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - d1_drc_seeds.rst
    * - H1
      - 53ac9f9
      - both

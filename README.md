@@ -152,9 +152,8 @@ a zero power-up state, and B's bound holds for one unit behind its own slice; th
 sign-off command's register pairing is no full proof at either level (3,021 of 25,742
 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random cycles,
 runs V5 and U6); the DRC deck ran on drawn windows only: three draws of the unit cover
-66 of its 132 windows and two draws of the top 422 of its 1,568 (run D1), each with no
-judged marker; a third draw of the top was not run, since one takes about 13 core-
-hours; the unit's output port groups use up to 3.1 ps (functional) and 7.5 ps (scan)
+66 of its 132 windows and three draws of the top 500 of its 1,568 (runs D1 and D2),
+each with no judged marker, and the other windows are judged by no run; the unit's output port groups use up to 3.1 ps (functional) and 7.5 ps (scan)
 over their 150 ps in the flat run, since the top's wires load them more than the
 unit's 4 fF; the tile's Liberty views carry no arcs for the ports on the PLL-generated
 core clock, for which make port-timing gives integration the figures; flat timing uses
