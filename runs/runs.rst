@@ -487,6 +487,39 @@ of its own.
      -
      -
      - Surviving Mutant Proofs, section 5
+   * - W2
+     - b2d4e8d
+     - both
+     - make signoff from a clean checkout in its own order: layouts rebuilt unchanged, own checks PASS, U7 and V7 pass, hand-off
+     - +23.9 (flow)
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 216,589 routed
+     - w2_release.rst
+   * - U7
+     - b2d4e8d
+     - stream_unit
+     - whole sign-off at the release bars, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 judged markers
+     - 13,036 logic
+     - w2_release.rst
+   * - V7
+     - b2d4e8d
+     - bba_tile
+     - whole sign-off at the release bars after U7, SIGNOFF PASS (release 1.0)
+     - +36.8
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 judged markers
+     - 56,281 logic
+     - w2_release.rst
    * - M2
      - 103e5c2
      - both

@@ -10,66 +10,59 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-The design is **not signed off**, and release 1.0 is not yet made. Both levels are
-laid out to GDS at full size. make signoff rebuilt both levels from an empty build
-folder in a clean checkout at commit f552863, with the limits as corrected at the
-freeze, and every own check passed on the final layouts (run W1): flat timing across
-both levels, scan shift through every chain, the four-state reset check, the floorplan
-and PLL routing checks, the Vt share and the forwarded clock. The streaming unit's whole
-run at the release bars (run U6) ended in SIGNOFF PASS with 29 checks passed (setup +3.0 ps at SS, hold +3.5 ps at FF, IR drop 0.23%). The top's whole run at the release bars
-(run V5) ended in SIGNOFF FAIL with 28 checks passed and two failed, levels and record,
-both because it ran before the unit's own run in that build folder: W1's first call
-gave the sign-off command --record with --release, which it refuses, and the top's run
-was then started ahead of the unit's, against the order of make signoff. Without the
-unit's run the command counts the units by their Liberty alone, so the top's power
-read 26.8 mW against the recorded 299.1 mW and its IR drop 0.40%, against 1.28% with
-the units' own power in run V4 on the same layout. A partial run after the unit's (V6)
-counted each unit with its own run's 34.05 mW again, and was stopped before its IR
-analysis ended. Closing it takes the top's whole
-run again after the unit's, about four hours, in make signoff's order
-(run record of W1 under [runs/](runs/runs.rst)). Every figure below comes from a run in
-[runs/](runs/runs.rst) at the commit named. Commits after f552863 add documents, the
-hand-off manifest and SDC by mode, the port timing and budget figures, the proofs for
-the surviving mutants and the two open items in signoff/pending, and change no RTL,
-constraint, layout script or sign-off configuration.
+The design is **signed off** at both levels, and this is release 1.0, tagged v1.0 on
+commit b2d4e8d. One make signoff from a clean checkout at that commit, into an empty
+build folder (run W2, 4 hours 24 minutes), rebuilt both levels to GDS at full size
+(layout T8 again: DEF, netlist and SPEF byte for byte), passed every own check on the final layouts (flat
+timing across both levels, scan shift through every chain, the four-state reset
+check, the floorplan and PLL routing checks, the Vt share and the forwarded clock),
+and then ran the sign-off command whole at the release bars, one level at a time: the
+streaming unit ended in SIGNOFF PASS with 29 checks passed (run U7) and the top level
+in SIGNOFF PASS with 30 checks passed (run V7), in both modes, and the hand-off views
+of both levels were built with their manifests. signoff/pending is empty. The picture
+is of layout T8, which run W2 rebuilt unchanged. Every figure below comes from a run in
+[runs/](runs/runs.rst) at the commit named; commits after b2d4e8d add the two-part
+proof of survivor E, the record of the top's second further DRC draw, the script that
+counts DRC windows, run records and documents, and change no RTL, constraint, layout
+script or sign-off configuration.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U6 | f552863 |
-| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF FAIL at the release bars: 28 checks passed, levels and record failed because the run preceded the unit's own run (open) | V5 | f552863 |
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U6 | f552863 |
-| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +36.8 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V5 | f552863 |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W1, F9 | f552863, 54b9f45 |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 494.8 ps (SS), 308.6 ps (FF) | W1, F9 | f552863, 54b9f45 |
-| Clock skew across both levels | at most 100 ps | 54.5 ps (SS), 32.3 ps (FF) at flops and SRAMs | W1, F9 | f552863, 54b9f45 |
-| Spread at the unit clock pins | 25 ps | 9.4 ps (SS), 7.9 ps (FF) | W1, F9 | f552863, 54b9f45 |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U7 | b2d4e8d |
+| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run | V7 | b2d4e8d |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U7 | b2d4e8d |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +36.8 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V7 | b2d4e8d |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W2, F9 | b2d4e8d, 54b9f45 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 494.8 ps (SS), 308.6 ps (FF) | W2, F9 | b2d4e8d, 54b9f45 |
+| Clock skew across both levels | at most 100 ps | 54.5 ps (SS), 32.3 ps (FF) at flops and SRAMs | W2, F9 | b2d4e8d, 54b9f45 |
+| Spread at the unit clock pins | 25 ps | 9.4 ps (SS), 7.9 ps (FF) | W2, F9 | b2d4e8d, 54b9f45 |
 | Unit port budgets in the flat run | 200 ps in, 150 ps out | inputs keep 12.0 ps or more at SS; the request and bank read outputs overrun by up to 3.1 ps, and the scan outputs by 7.5 ps in shift mode, at SS; flat timing still passes (Integration, section 4) | F9 | 54b9f45 |
-| Forwarded clock core_clk_out | offset stated for integration | -29.4 ps (SS) and -20.6 ps (FF) from the register mean, 29.1 ps slack on its check at SS (make forwarded-clock) | W1 | f552863 |
+| Forwarded clock core_clk_out | offset stated for integration | -29.4 ps (SS) and -20.6 ps (FF) from the register mean, 29.1 ps slack on its check at SS (make forwarded-clock) | W1, W2 | f552863, b2d4e8d |
 | Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 61.7, 92.5 and 64.4 ps to spare at SS (make port-timing, Integration, section 2) | PT1 | fda4205 |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U6, V5 | f552863 |
-| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V5 | f552863 |
-| Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V5, U6 | f552863 |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U6, M2 | f552863, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20; survivor B bounded, survivor A breaks the round-robin rule that the picker is proved to follow (make check-survivors) | V5, M2 | f552863, 103e5c2 |
-| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,036 logic cells | U6 | f552863 |
-| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,281 logic cells | V5 | f552863 |
-| Routed cells, whole tile | about 226,000 (first estimate) | 216,589: 8 x 15,804 in the units and 90,157 at the top (flow summaries, fill and taps aside) | W1 | f552863 |
-| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U6 | f552863 |
-| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V5 | f552863 |
-| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 7.7% of 90,157 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W1 | f552863 |
-| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W1 | f552863 |
-| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W1 | f552863 |
-| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W1 | f552863 |
-| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,071,118 (make check-pll-routing) | W1 | f552863 |
-| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V5 | f552863 |
-| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U6 | f552863 |
-| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23% with the units' own power; run V5 read 0.40% without it | V4, V5 | 1f7d17d, f552863 |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers; two further draws of 36 windows (seeds 1 and 2) pass, 0 judged markers | U6, D1 | f552863 |
-| DRC, LVS and routing, top | clean | DRC, LVS and routing pass; a further draw of 314 windows (seed 1) passes, 0 judged markers; a second was not run | V5, D1 | f552863 |
-| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (make check-scan-shift) | W1 | f552863 |
-| No control output unknown after reset | passes | passes (make check-reset-x) | W1 | f552863 |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U7, V7 | b2d4e8d |
+| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V7 | b2d4e8d |
+| Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V7, U7 | b2d4e8d |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U7, M2 | b2d4e8d, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20; survivor B bounded, survivor A breaks the round-robin rule that the picker is proved to follow (make check-survivors) | V7, M2 | b2d4e8d, 103e5c2 |
+| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,036 logic cells | U7 | b2d4e8d |
+| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,281 logic cells | V7 | b2d4e8d |
+| Routed cells, whole tile | about 226,000 (first estimate) | 216,589: 8 x 15,804 in the units and 90,157 at the top (flow summaries, fill and taps aside) | W1, W2 | f552863, b2d4e8d |
+| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U7 | b2d4e8d |
+| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V7 | b2d4e8d |
+| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 7.7% of 90,157 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W1, W2 | f552863, b2d4e8d |
+| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W1, W2 | f552863, b2d4e8d |
+| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W1, W2 | f552863, b2d4e8d |
+| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W1, W2 | f552863, b2d4e8d |
+| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,071,118 (make check-pll-routing) | W1, W2 | f552863, b2d4e8d |
+| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V7 | b2d4e8d |
+| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U7 | b2d4e8d |
+| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V7 | b2d4e8d |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers; two further draws of 36 windows (seeds 1 and 2) pass, 0 judged markers; the three draws cover 66 of 132 windows | U7, D1 | b2d4e8d, f552863 |
+| DRC, LVS and routing, top | clean | DRC, LVS and routing pass; two further draws of 314 windows (seeds 1 and 2) pass, 0 judged markers; the three draws cover 500 of 1,568 windows | V7, D1, D2 | b2d4e8d, f552863 |
+| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (make check-scan-shift) | W1, W2 | f552863, b2d4e8d |
+| No control output unknown after reset | passes | passes (make check-reset-x) | W1, W2 | f552863, b2d4e8d |
 
 ## Use
 
@@ -124,21 +117,19 @@ its reason is run V2's gate-level failure.
 
 Closed: the specification, interface and review table, the scheduler protocol models,
 the RTL of both levels, the testbench with its twelve runs, constraints by mode, both
-levels' layouts, the unit's sign-off at the release bars (run U6 at f552863), every
-check of the top's sign-off but levels and record (run V5), flat timing across both
+levels' layouts, the whole sign-off of both levels at the release bars from one clean
+build (runs U7 and V7 of run W2 at b2d4e8d, SIGNOFF PASS each), flat timing across both
 levels with the unit port budgets, clock insertion and skew across both levels, the
 forwarded clock's offset and the core-clock port timing for integration, scan shift
 through every chain, the four-state reset check, the floorplan checks with the PLL's
-routing, and the hand-off views of both levels with their manifests.
+routing, the hand-off views of both levels with their manifests, the two further DRC
+draws at each level (runs D1 and D2), and formal proofs for all five surviving mutants
+(run M2), survivor E in two parts. signoff/pending is empty.
 
-Open: the top's whole sign-off at the release bars. Run V5 failed levels and record
-only because it ran before the unit's own run in the same build folder, which also
-left its power and IR drop without the units' own power (see above and the run record
-of W1). Their two rows are taken out of signoff/pending, which is now empty, ahead of
-make signoff in its own order, unit first, from a clean checkout at this commit: under
-the release bars an open item fails, so that run either passes both levels or fails
-where it misses. Until its record lands, the top stays not signed off; the Release
-Notes are ready for it.
+Open: nothing that the sign-off command judges. What integration must still supply or
+confirm, and the weaknesses below, are in the release notes. make check-survivors-open
+still fails: the proof of survivor E on the whole miter, which the two-part proof
+decides, ends undecided at its time-out and stays in as a listed miss.
 
 Weaknesses, each also in the release notes: survivor E of the unit's mutant draw (a
 coefficient modulo field of zero) is proved equivalent in two parts under two stated
@@ -151,7 +142,7 @@ survivors C and D are proved equivalent only where their outputs are sampled and
 a zero power-up state, and B's bound holds for one unit behind its own slice; the
 sign-off command's register pairing is no full proof at either level (3,021 of 25,742
 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random cycles,
-runs V5 and U6); the DRC deck ran on drawn windows only: three draws of the unit cover
+runs V7 and U7); the DRC deck ran on drawn windows only: three draws of the unit cover
 66 of its 132 windows and three draws of the top 500 of its 1,568 (runs D1 and D2),
 each with no judged marker, and the other windows are judged by no run; the unit's output port groups use up to 3.1 ps (functional) and 7.5 ps (scan)
 over their 150 ps in the flat run, since the top's wires load them more than the
