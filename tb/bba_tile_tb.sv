@@ -1931,6 +1931,7 @@ module bba_tile_tb;
 
     held_ring_writes(tag);
     shared_write_bank(tag);
+    gapped_ring_writes(tag);
     check_counts("bank_conflict, end");
     check_errors("bank_conflict, end");
     check_table("bank_conflict, end");
@@ -1968,9 +1969,6 @@ module bba_tile_tb;
   task automatic shared_write_bank(ref int tag);
     int inputs[8] = '{1, 3, 11, 13, 25, 27, 29, 33};
     int second[8] = '{42, 43, 44, 45, 46, 47, 51, 52};
-    logic [31:0] busy[8];
-    logic [31:0] lowest;
-    logic [31:0] highest;
 
     info("bank_conflict: eight units write bank 7 together");
     for (int u = 0; u < 8; u++)
@@ -1986,21 +1984,72 @@ module bba_tile_tb;
     end
     wait_egress(4000);
 
-    lowest = 32'hffff_ffff;
-    highest = 0;
-    for (int u = 0; u < 8; u++) begin
-      reg_read(REG_UNIT_BUSY + 12'(4 * u), busy[u]);
-      info($sformatf("unit %0d: UNIT_BUSY %0d sharing the bank 7 write port", u, busy[u]));
-      if (busy[u] < lowest)
-        lowest = busy[u];
-      if (busy[u] > highest)
-        highest = busy[u];
-    end
-    if (highest > lowest + lowest / 8)
-      fail($sformatf("eight units sharing the bank 7 write port: UNIT_BUSY from %0d to %0d, more than 1/8 apart",
-                     lowest, highest));
+    check_busy_spread(8'hff, "eight units sharing the bank 7 write port");
     for (int i = 56; i < 64; i++)
       check_buffer(i, "bank_conflict, shared write port");
+  endtask
+
+  // Antenna 12 rings in bank 7 with three beats on and one beat of disabled
+  // antenna 13, so the full ring queue is forced in every cycle but the one
+  // after each gap, and that cycle grants one waited unit write. Units 1 to 7
+  // hold a waited write at every such grant, and round-robin takes them in
+  // turn. Unit 0 stays out because bank 7 has no ninth buffer.
+  task automatic gapped_ring_writes(ref int tag);
+    int inputs[7] = '{5, 5, 7, 7, 15, 15, 31};
+    int segments;
+
+    info("bank_conflict: seven units write bank 7 in the gaps of its ring writes");
+    for (int u = 1; u < 8; u++)
+      reg_write(REG_UNIT_BUSY + 12'(4 * u), 32'h0);
+    ring_config(12, 56, 1, 1);
+    set_enables(16'h1000);
+
+    // one segment of eight-beat frames, two gaps in each
+    segments = model.segments_completed;
+    ingress_start('{12, 12, 12, 13, 12, 12, 12, 13});
+    wait_frames(1);
+
+    // inputs are the segment 1 fills of antennas 5, 6, 10 and 14
+    for (int u = 1; u < 8; u++)
+      send(mac_desc(u, 1, 56 + u, 2, inputs[u - 1], 1, 15, 4 * u, 23, 0, 0, 0, 1, 1, 0));
+    for (int u = 1; u < 8; u++) begin
+      send(egress_desc(56 + u, 2, 0, 23, tag));
+      tag++;
+    end
+    send(egress_desc(56, 2, 0, 127, tag));
+    tag++;
+    wait_segments(segments + 1, 2000);
+    ingress_hold();
+    wait_egress(3000);
+
+    check_busy_spread(8'hfe, "seven units writing bank 7 between ring writes");
+    for (int i = 56; i < 64; i++)
+      check_buffer(i, "bank_conflict, gapped ring writes");
+    foreach (inputs[i])
+      if (i == 0 || inputs[i] != inputs[i - 1])
+        check_buffer(inputs[i], "bank_conflict, gapped ring writes");
+  endtask
+
+  // Units that write one bank together, with equal tasks dispatched together,
+  // take the write port in turn, so their busy times agree within 1/8.
+  task automatic check_busy_spread(logic [7:0] units, string what);
+    logic [31:0] busy;
+    logic [31:0] lowest;
+    logic [31:0] highest;
+
+    lowest = 32'hffff_ffff;
+    highest = 0;
+    for (int u = 0; u < 8; u++)
+      if (units[u]) begin
+        reg_read(REG_UNIT_BUSY + 12'(4 * u), busy);
+        info($sformatf("unit %0d: UNIT_BUSY %0d, %s", u, busy, what));
+        if (busy < lowest)
+          lowest = busy;
+        if (busy > highest)
+          highest = busy;
+      end
+    if (highest > lowest + lowest / 8)
+      fail($sformatf("%s: UNIT_BUSY from %0d to %0d, more than 1/8 apart", what, lowest, highest));
   endtask
 
   // ==========================================================================
