@@ -572,8 +572,11 @@ pick that waits for a read or a queue write leaves the record unchanged.
 
 The grant order is seen at the tile's ports only in the timing of the units' writes,
 acknowledges and task completions. Apart from the bounds in this section and the read
-latency of section 9, that timing is free: the testbench checks data, order of
-responses and the latency bound, not the cycle of each grant. The round-robin rule
+latency of section 9, the cycle of each grant is free. The order shows in the units'
+busy times: units that write one bank with equal tasks dispatched together take its
+write port in turn, also when a bank's ring writes leave a unit write only one cycle in
+a few, so their UNIT_BUSY values lie close together. The testbench checks this in the
+run test=bank_conflict, allowing 1/8 of the lowest value, and the round-robin rule
 itself is proved on the picker (make check-survivors).
 
 Because of this order, a read or unit write waits a bounded time as long as ingress

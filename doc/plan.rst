@@ -271,8 +271,9 @@ through the sign-off command in twelve runs. Table 5 lists them.
      - slow consumer, whole-segment drops, enables changed in traffic (R3, P4)
    * - test=bank_conflict
      - stride-4 reads against full-rate ingress into one bank, ring writes held behind
-       reads of their SRAM until the segment completes, and eight units writing one
-       bank under round-robin (R4, R5, P5)
+       reads of their SRAM until the segment completes, eight units writing one
+       bank under round-robin, and seven units taking turns in the gaps of a bank's
+       ring writes (R4, R5, P5)
    * - test=completion_race
      - insertion while an input waits in the completion queue (R9)
    * - test=bad_desc

@@ -531,6 +531,17 @@ of its own.
      -
      -
      - Surviving Mutant Proofs, section 5
+   * - B2
+     - 7e452ef
+     - both
+     - function checks with the gapped ring-write case: bench, coverage, gate-level runs and mutants pass; tile mutants 29 of 30, survivor A caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - b2_bench.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

@@ -24,7 +24,9 @@ is of layout T8, which run W2 rebuilt unchanged. Every figure below comes from a
 [runs/](runs/runs.rst) at the commit named; commits after b2d4e8d add the two-part
 proof of survivor E, the record of the top's second further DRC draw, the script that
 counts DRC windows, run records and documents, and change no RTL, constraint, layout
-script or sign-off configuration.
+script or sign-off configuration. Commit 7e452ef adds a testbench case that catches
+survivor A of the tile's mutant draw; every check that runs the testbench passed again
+at that commit at both levels (run B2), and the whole sign-off was not rerun there.
 
 ## Targets and measured results
 
@@ -42,10 +44,10 @@ script or sign-off configuration.
 | Forwarded clock core_clk_out | offset stated for integration | -29.4 ps (SS) and -20.6 ps (FF) from the register mean, 29.1 ps slack on its check at SS (make forwarded-clock) | W1, W2 | f552863, b2d4e8d |
 | Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 61.7, 92.5 and 64.4 ps to spare at SS (make port-timing, Integration, section 2) | PT1 | fda4205 |
 | MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U7, V7 | b2d4e8d |
-| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V7 | b2d4e8d |
+| Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V7, B2 | b2d4e8d, 7e452ef |
 | Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V7, U7 | b2d4e8d |
 | Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U7, M2 | b2d4e8d, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 28 of 30, 20 of 20; survivor B bounded, survivor A breaks the round-robin rule that the picker is proved to follow (make check-survivors) | V7, M2 | b2d4e8d, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20 (28 of 30 in V7); survivor A caught by test=bank_conflict since 7e452ef and its rule proved on the picker; survivor B bounded (make check-survivors) | B2, V7, M2 | 7e452ef, b2d4e8d, 103e5c2 |
 | Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,036 logic cells | U7 | b2d4e8d |
 | Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,281 logic cells | V7 | b2d4e8d |
 | Routed cells, whole tile | about 226,000 (first estimate) | 216,589: 8 x 15,804 in the units and 90,157 at the top (flow summaries, fill and taps aside) | W1, W2 | f552863, b2d4e8d |
@@ -123,11 +125,14 @@ levels with the unit port budgets, clock insertion and skew across both levels, 
 forwarded clock's offset and the core-clock port timing for integration, scan shift
 through every chain, the four-state reset check, the floorplan checks with the PLL's
 routing, the hand-off views of both levels with their manifests, the two further DRC
-draws at each level (runs D1 and D2), and formal proofs for all five surviving mutants
-(run M2), survivor E in two parts. signoff/pending is empty.
+draws at each level (runs D1 and D2), formal proofs for all five surviving mutants
+(run M2), survivor E in two parts, and a testbench case that catches survivor A (run
+B2 at 7e452ef). signoff/pending is empty.
 
-Open: nothing that the sign-off command judges. What integration must still supply or
-confirm, and the weaknesses below, are in the release notes. make check-survivors-open
+Open: nothing that the sign-off command judges. The whole sign-off has not run at
+commit 7e452ef or later; those commits change the testbench, proofs, scripts and
+documents, and B2 reran every check that runs the testbench. What integration must
+still supply or confirm, and the weaknesses below, are in the release notes. make check-survivors-open
 still fails: the proof of survivor E on the whole miter, which the two-part proof
 decides, ends undecided at its time-out and stays in as a listed miss.
 
@@ -135,10 +140,7 @@ Weaknesses, each also in the release notes: survivor E of the unit's mutant draw
 coefficient modulo field of zero) is proved equivalent in two parts under two stated
 assumptions on the scheduler and the write master, which are not proved on them,
 while the proof on the whole miter still ends undecided at its time-out (make
-check-survivors-open fails); survivor A of the tile's draw (a write-crossbar round-robin mask bit) is not caught by
-the testbench, since the grant order shows at the ports only as timing, though the
-picker is proved to follow the stated rule and the proof fails on the mutant;
-survivors C and D are proved equivalent only where their outputs are sampled and from
+check-survivors-open fails); survivors C and D are proved equivalent only where their outputs are sampled and from
 a zero power-up state, and B's bound holds for one unit behind its own slice; the
 sign-off command's register pairing is no full proof at either level (3,021 of 25,742
 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random cycles,
