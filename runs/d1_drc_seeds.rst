@@ -1,9 +1,9 @@
 .. ============================================================================
-.. d1_drc_seeds.rst  DRC on further window draws of both levels, runs D1 and D2
+.. d1_drc_seeds.rst  DRC on further window draws of both levels, runs D1 to D3
 .. ============================================================================
 
 =================================================
-Runs D1 and D2: DRC on Further Window Draws
+Runs D1 to D3: DRC on Further Window Draws
 =================================================
 
 The sign-off command's DRC runs the kit's deck on a drawn share of each die's windows:
@@ -25,12 +25,22 @@ beside the top's whole run of W2 in the other build folder:
 
    signoff run signoff/bba_tile.toml --only drc --seed 2 -j 5 --out build/signoff/drc_top_seed2
 
+Run D3 is the third further seed at each level, on the same layout, at commit 388eaec
+for the top and 7e452ef for the unit (neither changes a layout or the sign-off
+configuration), run beside the function checks of run B2 and the whole runs U8 and V8 at commit
+4c8289e:
+
+.. code-block:: text
+
+   signoff run signoff/bba_tile.toml --only drc --seed 3 -j 5 --out build/signoff/drc_top_seed3
+   signoff run signoff/stream_unit.toml --only drc --seed 3 -j 2 --out build/signoff/drc_unit_seed3
+
 Table 1 gives each draw. A window is identified by the centre of its cell shapes
 (of its wire shapes if it has none), rounded to 2 um, read from the window streams
 that the check cuts, by ``scripts/drc_windows.py``; two windows of the top's default
 draw fall on one such centre, so the default draw counts 313 there. The counts of
-D2 come from that script at commit 02b551c, over the default draw of run W2 and the
-draws of runs D1 and D2. Markers in the rules that stock blocks break too are counted
+D2 and D3 come from that script at commit 02b551c, over the default draw of run W2
+and the draws of runs D1 to D3. Markers in the rules that stock blocks break too are counted
 by the command and not judged.
 
 .. list-table:: Table 1. DRC draws of both levels
@@ -92,12 +102,29 @@ by the command and not judged.
      - 0
      - 162,170 (20)
      - 8,411 s
+   * - stream_unit
+     - 3
+     - D3
+     - 36 of 132
+     - 14 (16 with seed 1, 20 with seed 2)
+     - 0
+     - 10,215 (14)
+     - 1,058 s
+   * - bba_tile
+     - 3
+     - D3
+     - 314 of 1,568
+     - 201 (207 with seed 1, 204 with seed 2)
+     - 0
+     - 160,318 (20)
+     - 7,545 s
 
 Every draw passed: the GDS holds every wire, via, pin and cell of the database, and
 no marker lies in a rule that the kit's stock blocks keep. No new marker appeared, so
 nothing needed a fix. The draws are not uniform: seed 1 of the top shares 205 of its
 314 windows with the default draw, and seed 2 shares 197 with the default draw and
-215 with seed 1, so the three together cover 500 of the top's 1,568 windows (32%).
-The unit's three draws together cover 66 of its 132 windows (50%). The windows that
-no draw covered, 1,068 at the top and 66 in the unit, are not judged by any run. One
-draw of the top takes about 10 to 13 core-hours of DRC.
+215 with seed 1, so the first three together cover 500 of the top's 1,568 windows
+(32%), and the four with seed 3 cover 570 (36%). The unit's four draws together cover
+74 of its 132 windows (56%), against 66 for the first three. The windows that no draw
+covered, 998 at the top and 58 in the unit, are not judged by any run. One draw of
+the top takes about 10 to 13 core-hours of DRC.

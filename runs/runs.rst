@@ -465,6 +465,17 @@ of its own.
      - 0 judged markers
      -
      - d1_drc_seeds.rst
+   * - D3
+     - 388eaec, 7e452ef
+     - both
+     - DRC on the seed 3 draws, PASS; four draws cover 570 of the top's 1,568 windows and 74 of the unit's 132
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - d1_drc_seeds.rst
    * - H1
      - 53ac9f9
      - both

@@ -61,8 +61,8 @@ at that commit at both levels (run B2), and the whole sign-off was not rerun the
 | Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V7 | b2d4e8d |
 | IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U7 | b2d4e8d |
 | IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V7 | b2d4e8d |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers; two further draws of 36 windows (seeds 1 and 2) pass, 0 judged markers; the three draws cover 66 of 132 windows | U7, D1 | b2d4e8d, f552863 |
-| DRC, LVS and routing, top | clean | DRC, LVS and routing pass; two further draws of 314 windows (seeds 1 and 2) pass, 0 judged markers; the three draws cover 500 of 1,568 windows | V7, D1, D2 | b2d4e8d, f552863 |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows | U7, D1, D3 | b2d4e8d, f552863, 7e452ef |
+| DRC, LVS and routing, top | clean | DRC, LVS and routing pass; three further draws of 314 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 570 of 1,568 windows | V7, D1, D2, D3 | b2d4e8d, f552863, 388eaec |
 | Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (make check-scan-shift) | W1, W2 | f552863, b2d4e8d |
 | No control output unknown after reset | passes | passes (make check-reset-x) | W1, W2 | f552863, b2d4e8d |
 
@@ -124,8 +124,8 @@ build (runs U7 and V7 of run W2 at b2d4e8d, SIGNOFF PASS each), flat timing acro
 levels with the unit port budgets, clock insertion and skew across both levels, the
 forwarded clock's offset and the core-clock port timing for integration, scan shift
 through every chain, the four-state reset check, the floorplan checks with the PLL's
-routing, the hand-off views of both levels with their manifests, the two further DRC
-draws at each level (runs D1 and D2), formal proofs for all five surviving mutants
+routing, the hand-off views of both levels with their manifests, the three further DRC
+draws at each level (runs D1 to D3), formal proofs for all five surviving mutants
 (run M2), survivor E in two parts, and a testbench case that catches survivor A (run
 B2 at 7e452ef). signoff/pending is empty.
 
@@ -144,8 +144,8 @@ check-survivors-open fails); survivors C and D are proved equivalent only where 
 a zero power-up state, and B's bound holds for one unit behind its own slice; the
 sign-off command's register pairing is no full proof at either level (3,021 of 25,742
 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random cycles,
-runs V7 and U7); the DRC deck ran on drawn windows only: three draws of the unit cover
-66 of its 132 windows and three draws of the top 500 of its 1,568 (runs D1 and D2),
+runs V7 and U7); the DRC deck ran on drawn windows only: four draws of the unit cover
+74 of its 132 windows and four draws of the top 570 of its 1,568 (runs D1 to D3),
 each with no judged marker, and the other windows are judged by no run; the unit's output port groups use up to 3.1 ps (functional) and 7.5 ps (scan)
 over their 150 ps in the flat run, since the top's wires load them more than the
 unit's 4 fF; the tile's Liberty views carry no arcs for the ports on the PLL-generated
