@@ -20,14 +20,29 @@ SURVIVOR_PROOFS := \
   task_modulo_pair.survivor \
   task_modulo_pair.reach \
   task_modulo_load.rule \
-  task_modulo_load.reach
+  task_modulo_load.reach \
+  task_table_rule.table \
+  task_port_rule.port \
+  task_port_rule.port_reach \
+  write_ack.bank \
+  write_ack.bank_reach \
+  write_ack.master \
+  write_ack.master_reach \
+  write_stage.control \
+  write_stage.mac \
+  write_stage.credit \
+  write_stage.result_reach \
+  write_window.window \
+  write_window.window_reach
 
 # The proof of survivor E on the whole miter ends undecided at its time-out,
 # so it stands apart as a listed miss: check-survivors-open fails until it is
 # decided. Survivor E is proved in two parts above (task_modulo_pair and
-# task_modulo_load)
+# task_modulo_load). The write master stage of E's second environment rule
+# is undecided as well and waits here with it
 SURVIVOR_OPEN := \
-  task_modulo_equiv.survivor
+  task_modulo_equiv.survivor \
+  write_stage.result
 
 SURVIVOR_LABEL_rr_pick_rule.n8           := A  round-robin rule, N = 8
 SURVIVOR_LABEL_rr_pick_rule.n9           := A  round-robin rule, N = 9
@@ -40,6 +55,20 @@ SURVIVOR_LABEL_task_modulo_pair.survivor  := E  part 1, outputs equal while no w
 SURVIVOR_LABEL_task_modulo_pair.reach     := E  part 1 reaches a request with 256 against 0
 SURVIVOR_LABEL_task_modulo_load.rule      := E  part 2, no load of the working slot
 SURVIVOR_LABEL_task_modulo_load.reach     := E  part 2 reaches a load beside a running task and a done
+SURVIVOR_LABEL_task_table_rule.table      := E  rule 1, table dispatches to a target free a cycle earlier
+SURVIVOR_LABEL_task_port_rule.port        := E  rule 1, a task word loads only a free slot
+SURVIVOR_LABEL_task_port_rule.port_reach  := E  rule 1 reaches a reload after release and a payload word
+SURVIVOR_LABEL_write_ack.bank             := E  rule 2, bank slice acknowledges its grants 3 cycles later
+SURVIVOR_LABEL_write_ack.bank_reach       := E  rule 2 reaches a bank acknowledge of each slot
+SURVIVOR_LABEL_write_ack.master           := E  rule 2, acknowledges never outrun accepted writes
+SURVIVOR_LABEL_write_ack.master_reach     := E  rule 2 reaches a full slice and an acknowledge
+SURVIVOR_LABEL_write_stage.control        := E  rule 2, control FIFO pops only last reads it holds
+SURVIVOR_LABEL_write_stage.mac            := E  rule 2, MAC pipe gives only results it holds
+SURVIVOR_LABEL_write_stage.credit         := E  rule 2, result FIFO never pushed full
+SURVIVOR_LABEL_write_stage.result         := E  rule 2, write master writes only results it holds
+SURVIVOR_LABEL_write_stage.result_reach   := E  rule 2 reaches a full write skid
+SURVIVOR_LABEL_write_window.window        := E  rule 2, acknowledges never outrun outputs issued
+SURVIVOR_LABEL_write_window.window_reach  := E  rule 2 reaches a last acknowledge and a done
 
 # ----------------------------------------------------------------------------
 # Bad cases, each must end with a failed assertion
@@ -57,7 +86,17 @@ SURVIVOR_FAULTS := \
   task_modulo_equiv.case_high \
   task_modulo_pair.free_inputs \
   task_modulo_pair.case_high \
-  task_modulo_load.free_inputs
+  task_modulo_load.free_inputs \
+  task_table_rule.free_phase \
+  task_port_rule.free_inputs \
+  task_port_rule.case_release_slot \
+  write_ack.case_bank_slot \
+  write_ack.master_free \
+  write_stage.free_responses \
+  write_stage.case_result_last \
+  write_stage.case_credit_double \
+  write_stage.case_head_slot \
+  write_window.free_pipe
 
 SURVIVOR_LABEL_rr_pick_rule.case_n8             := A  rule on the survivor, N = 8
 SURVIVOR_LABEL_rr_pick_rule.case_n9             := A  rule on the survivor, N = 9
@@ -71,6 +110,16 @@ SURVIVOR_LABEL_task_modulo_equiv.case_high      := E  modulo bit 8 set for nonze
 SURVIVOR_LABEL_task_modulo_pair.free_inputs     := E  part 1 without the load rule
 SURVIVOR_LABEL_task_modulo_pair.case_high       := E  part 1, modulo bit 8 set for nonzero fields
 SURVIVOR_LABEL_task_modulo_load.free_inputs     := E  part 2 without the stated assumptions
+SURVIVOR_LABEL_task_table_rule.free_phase       := E  rule 1, table without the dispatch phase
+SURVIVOR_LABEL_task_port_rule.free_inputs       := E  rule 1 without the table's dispatch rule
+SURVIVOR_LABEL_task_port_rule.case_release_slot := E  rule 1, done collection releases the other slot
+SURVIVOR_LABEL_write_ack.case_bank_slot         := E  rule 2, bank acknowledges the other slot
+SURVIVOR_LABEL_write_ack.master_free            := E  rule 2, write slice without the bank rule
+SURVIVOR_LABEL_write_stage.free_responses       := E  rule 2, control FIFO with free read responses
+SURVIVOR_LABEL_write_stage.case_result_last     := E  rule 2, MAC pipe gives a result for every product
+SURVIVOR_LABEL_write_stage.case_credit_double   := E  rule 2, each credit returned twice
+SURVIVOR_LABEL_write_stage.case_head_slot       := E  rule 2, write slot taken from the index
+SURVIVOR_LABEL_write_window.free_pipe           := E  rule 2, queue without the write path's rule
 
 .PHONY: check-survivors check-survivors-open check-survivors-case survivor-copies
 
