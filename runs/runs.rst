@@ -553,6 +553,17 @@ of its own.
      -
      -
      - b2_bench.rst
+   * - M3
+     - 3f11279
+     - both
+     - proofs of survivor E's environment rules: rule 1 and every part of rule 2 but the write master stage pass, every bad case fails; the write master stage undecided
+     -
+     -
+     -
+     -
+     -
+     -
+     - Surviving Mutant Proofs, sections 3.7 and 5
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

@@ -134,13 +134,16 @@ commit 7e452ef or later; those commits change the testbench, proofs, scripts and
 documents, and B2 reran every check that runs the testbench. What integration must
 still supply or confirm, and the weaknesses below, are in the release notes. make check-survivors-open
 still fails: the proof of survivor E on the whole miter, which the two-part proof
-decides, ends undecided at its time-out and stays in as a listed miss.
+decides, and the proof of the write master stage of E's second environment rule end
+undecided at their time-outs and stay in as listed misses.
 
 Weaknesses, each also in the release notes: survivor E of the unit's mutant draw (a
-coefficient modulo field of zero) is proved equivalent in two parts under two stated
-assumptions on the scheduler and the write master, which are not proved on them,
-while the proof on the whole miter still ends undecided at its time-out (make
-check-survivors-open fails); survivors C and D are proved equivalent only where their outputs are sampled and from
+coefficient modulo field of zero) is proved equivalent in two parts under two
+environment rules; the first (task words go to free slots) is proved on the scheduler
+and the unit's task queue, the second (acknowledges within outputs issued) in parts
+along the write path but for the write master stage, whose proof is undecided, and the
+parts are joined by argument (run M3); the proof on the whole miter still ends
+undecided at its time-out (make check-survivors-open fails on both); survivors C and D are proved equivalent only where their outputs are sampled and from
 a zero power-up state, and B's bound holds for one unit behind its own slice; the
 sign-off command's register pairing is no full proof at either level (3,021 of 25,742
 compare points at the top and 396 of 11,375 in the unit rest on 20,000 random cycles,
