@@ -564,6 +564,28 @@ of its own.
      -
      -
      - Surviving Mutant Proofs, sections 3.7 and 5
+   * - U8
+     - 4c8289e
+     - stream_unit
+     - whole sign-off at the release bars, SIGNOFF PASS, 29 checks
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 judged markers
+     - 13,036 logic
+     - u8_v8_head.rst
+   * - V8
+     - 4c8289e
+     - bba_tile
+     - whole sign-off at the release bars after U8; 22 checks reported, all PASS, no verdict at landing
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - u8_v8_head.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

@@ -26,7 +26,10 @@ proof of survivor E, the record of the top's second further DRC draw, the script
 counts DRC windows, run records and documents, and change no RTL, constraint, layout
 script or sign-off configuration. Commit 7e452ef adds a testbench case that catches
 survivor A of the tile's mutant draw; every check that runs the testbench passed again
-at that commit at both levels (run B2), and the whole sign-off was not rerun there.
+at that commit at both levels (run B2). At commit 4c8289e, in the build folder of the
+same layouts, the unit passed the whole sign-off again (run U8, SIGNOFF PASS, 29
+checks); the top's whole run (V8) passed every one of the 22 checks that it had
+reported when this session landed, and has no verdict line.
 
 ## Targets and measured results
 
@@ -129,9 +132,11 @@ draws at each level (runs D1 to D3), formal proofs for all five surviving mutant
 (run M2), survivor E in two parts, and a testbench case that catches survivor A (run
 B2 at 7e452ef). signoff/pending is empty.
 
-Open: nothing that the sign-off command judges. The whole sign-off has not run at
-commit 7e452ef or later; those commits change the testbench, proofs, scripts and
-documents, and B2 reran every check that runs the testbench. What integration must
+Open: nothing that the sign-off command judges. No whole sign-off of the top has
+reached its verdict at commit 7e452ef or later (run V8 had not ended at landing), and
+no make signoff from a clean checkout has run after b2d4e8d; those commits change the
+testbench, proofs, scripts and documents, and B2 reran every check that runs the
+testbench. What integration must
 still supply or confirm, and the weaknesses below, are in the release notes. make check-survivors-open
 still fails: the proof of survivor E on the whole miter, which the two-part proof
 decides, and the proof of the write master stage of E's second environment rule end
