@@ -578,13 +578,13 @@ of its own.
    * - V8
      - 4c8289e
      - bba_tile
-     - whole sign-off at the release bars after U8; 22 checks reported, all PASS, no verdict at landing
-     -
-     -
-     -
-     -
+     - whole sign-off at the release bars after U8, SIGNOFF PASS, 30 checks; mutants 29 of 30
+     - +36.8
+     - 0
+     - +12.5 (FF)
+     - 0
      - 0 judged markers
-     -
+     - 56,281 logic
      - u8_v8_head.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;

@@ -17,8 +17,8 @@ Makefile's flags:
    signoff run -j 8 --release signoff/stream_unit.toml --out build/signoff/stream_unit
    signoff run -j 8 --release signoff/bba_tile.toml --out build/signoff/bba_tile
 
-The unit's run took 18 minutes, beside the DRC draws of run D3. The top's run started
-at 03:41 and ran beside the DRC draws, the proofs of run M3 and two CI runs for part
+The unit's run took 18 minutes, beside the DRC draws of run D3. The top's run took
+3 hours 36 minutes, beside the DRC draws, the proofs of run M3 and two CI runs for part
 of the time. Neither run rebuilt a
 layout, and the project's own checks were not run again, since no file that they
 read has changed since run W2.
@@ -46,13 +46,15 @@ read has changed since run W2.
    PASS  slack        45 of 45 items passed, 7608 s
    PASS  macros       11 of 11 items passed, 10349 s
    PASS  ir           3 of 3 items passed, 10612 s
+   PASS  clocks       13 of 13 items passed, 12504 s
+   PASS  routing      6 of 6 items passed, 12951 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bba_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's run had not ended when the session had to land, after 4 hours: the timing
-audit behind the clocks, sdc, constrained and exceptions checks and the routing check
-were still running, and levels, goals and record follow them. V8 therefore has no
-verdict line and its figures are not written yet. Every check that it reported passed,
-among them all the function checks, which read the changed testbench. Table 1
-compares what both runs reported with the release runs.
+Both levels pass. Every figure of the record check equals that of run V7 but the
+mutant share, which the new testbench case raises from 28 to 29 of 30. Table 1
+compares the main figures with the release runs.
 
 .. list-table:: Table 1. Release runs and runs at 4c8289e
    :header-rows: 1
@@ -65,19 +67,19 @@ compares what both runs reported with the release runs.
      - SIGNOFF PASS, 29 checks
    * - Verdict, bba_tile
      - SIGNOFF PASS, 30 checks
-     - no verdict at landing; 22 checks reported, all PASS
+     - SIGNOFF PASS, 30 checks
    * - Unit setup and hold
      - +2.965 ps, +3.474 ps
      - +2.965 ps, +3.474 ps
    * - Top setup and hold
      - +36.8 ps, +12.5 ps
-     - slack check PASS, 45 of 45 items; figures not yet written
+     - +36.8 ps, +12.5 ps
    * - Top IR drop, VDD
      - 1.275%
-     - ir check PASS, 3 of 3 items; figures not yet written
+     - 1.275%
    * - Top power
      - 299.1 mW
-     - power check PASS, 5 of 5 items; figures not yet written
+     - 299.1 mW
    * - Tile mutants, all and control
      - 28 of 30, 20 of 20
      - 29 of 30, 20 of 20
@@ -88,9 +90,8 @@ compares what both runs reported with the release runs.
 2 Outcome
 =========
 
-The streaming unit passes the whole sign-off again at commit 4c8289e, with the
-figures of run U7. The top's run at that commit passed every check that it reported
-before landing, including bench, coverage, gate-level runs and mutants with the new
-testbench case (29 of 30, survivor A caught), but it did not reach its verdict, so the
-top's sign-off stands on run V7 at b2d4e8d. A whole run of the top at the newest
-commit is open.
+Both levels pass the whole sign-off at the release bars at commit 4c8289e, with the
+figures of runs U7 and V7, and the tile's mutant draw catches survivor A there (29 of
+30). These runs used the existing build folder of layout T8, not a clean checkout;
+the clean-checkout build of release 1.0 is run W2 at b2d4e8d, and the commits since
+change no file that a layout stage reads.

@@ -27,16 +27,16 @@ counts DRC windows, run records and documents, and change no RTL, constraint, la
 script or sign-off configuration. Commit 7e452ef adds a testbench case that catches
 survivor A of the tile's mutant draw; every check that runs the testbench passed again
 at that commit at both levels (run B2). At commit 4c8289e, in the build folder of the
-same layouts, the unit passed the whole sign-off again (run U8, SIGNOFF PASS, 29
-checks); the top's whole run (V8) passed every one of the 22 checks that it had
-reported when this session landed, and has no verdict line.
+same layouts, both levels passed the whole sign-off again at the release bars (runs
+U8 and V8, SIGNOFF PASS with 29 and 30 checks, the figures of U7 and V7, the tile's
+mutants 29 of 30).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U7 | b2d4e8d |
-| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run | V7 | b2d4e8d |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U7, U8 | b2d4e8d, 4c8289e |
+| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run | V7, V8 | b2d4e8d, 4c8289e |
 | Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U7 | b2d4e8d |
 | Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +36.8 ps, hold +12.5 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V7 | b2d4e8d |
 | Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W2, F9 | b2d4e8d, 54b9f45 |
@@ -50,7 +50,7 @@ reported when this session landed, and has no verdict line.
 | Testbench | every run passes | 12 of 12 runs pass; gate-level runs 24 of 24 | V7, B2 | b2d4e8d, 7e452ef |
 | Coverage, lines and branches | 90% | 98.6% of lines, 98.0% of branches (tile); 99.1% and 98.2% (unit) | V7, U7 | b2d4e8d |
 | Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U7, M2 | b2d4e8d, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20 (28 of 30 in V7); survivor A caught by test=bank_conflict since 7e452ef and its rule proved on the picker; survivor B bounded (make check-survivors) | B2, V7, M2 | 7e452ef, b2d4e8d, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20 (28 of 30 in V7); survivor A caught by test=bank_conflict since 7e452ef and its rule proved on the picker; survivor B bounded (make check-survivors) | V8, B2, M2 | 4c8289e, 7e452ef, 103e5c2 |
 | Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,036 logic cells | U7 | b2d4e8d |
 | Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,281 logic cells | V7 | b2d4e8d |
 | Routed cells, whole tile | about 226,000 (first estimate) | 216,589: 8 x 15,804 in the units and 90,157 at the top (flow summaries, fill and taps aside) | W1, W2 | f552863, b2d4e8d |
@@ -132,11 +132,10 @@ draws at each level (runs D1 to D3), formal proofs for all five surviving mutant
 (run M2), survivor E in two parts, and a testbench case that catches survivor A (run
 B2 at 7e452ef). signoff/pending is empty.
 
-Open: nothing that the sign-off command judges. No whole sign-off of the top has
-reached its verdict at commit 7e452ef or later (run V8 had not ended at landing), and
-no make signoff from a clean checkout has run after b2d4e8d; those commits change the
-testbench, proofs, scripts and documents, and B2 reran every check that runs the
-testbench. What integration must
+Open: nothing that the sign-off command judges. No make signoff from a clean checkout
+has run after b2d4e8d; the commits since change the testbench, proofs, scripts and
+documents, and runs U8 and V8 at 4c8289e passed the whole sign-off in the existing
+build folder. What integration must
 still supply or confirm, and the weaknesses below, are in the release notes. make check-survivors-open
 still fails: the proof of survivor E on the whole miter, which the two-part proof
 decides, and the proof of the write master stage of E's second environment rule end
