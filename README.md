@@ -22,9 +22,10 @@ in SIGNOFF PASS with 30 checks passed (run V7), in both modes, and the hand-off 
 of both levels were built with their manifests. signoff/pending is empty. The picture
 is of layout T8, which run W2 rebuilt unchanged. Every figure below comes from a run in
 [runs/](runs/runs.rst) at the commit named; commits after b2d4e8d add the two-part
-proof of survivor E, the record of the top's second further DRC draw, the script that
-counts DRC windows, run records and documents, and change no RTL, constraint, layout
-script or sign-off configuration. Commit 7e452ef adds a testbench case that catches
+proof of survivor E and the proofs of its environment rules (runs M2 and M3), the
+records of the further DRC draws (runs D2 and D3), the script that counts DRC windows,
+run records and documents, and change no RTL, constraint, layout script or sign-off
+configuration. Commit 7e452ef adds a testbench case that catches
 survivor A of the tile's mutant draw; every check that runs the testbench passed again
 at that commit at both levels (run B2). At commit 4c8289e, in the build folder of the
 same layouts, both levels passed the whole sign-off again at the release bars (runs
