@@ -2481,6 +2481,154 @@ module bba_tile_tb;
   endtask
 
   // ==========================================================================
+  // Core register access cut by a short core reset
+  // ==========================================================================
+
+  localparam logic [31:0] RING_CFG_PROGRAMMED = 32'h0000_2045;
+
+  int cut_late_refused;
+  int cut_late_taken;
+  int cut_after_end;
+
+  // PLL_STATUS polled only once the ports are out of reset and the APB side
+  // has had its five cycles, since a short reset may never show there at all
+  task automatic wait_core_status(string what);
+    logic [31:0] status;
+    wait_ticks(3);
+    for (int n = 0; n < 200 && s_in_ready !== 1'b1; n++)
+      @(core_tick);
+    repeat (6) @(posedge apb_clk);
+    status = '0;
+    for (int n = 0; n < 20; n++) begin
+      reg_read(REG_PLL_STATUS, status);
+      if (status[1:0] == 2'b01)
+        break;
+    end
+    register_checks++;
+    if (status[1:0] != 2'b01)
+      fail($sformatf("%s: PLL_STATUS %h, LOCK 1 and CORE_RESET 0 never read", what, status));
+  endtask
+
+  // rst_n falls at a core clock fall, delay core cycles after apb_psel or
+  // apb_penable rises, and stays low for width core cycles
+  task automatic cut_reset_pulse(bit from_enable, int delay, int width, output real start_ns);
+    if (from_enable)
+      @(posedge apb_penable);
+    else
+      @(posedge apb_psel);
+    repeat (delay) @(negedge core_clk_out);
+    rst_n = 1'b0;
+    start_ns = $realtime;
+    repeat (width) @(negedge core_clk_out);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic cut_access(bit write, bit from_enable, int delay, int width);
+    logic [11:0] address;
+    logic [31:0] rdata;
+    bit slverr;
+    bit done;
+    int resets;
+    real start_ns;
+    real access_end_ns;
+    string what;
+    string access;
+    string edge_name;
+
+    address = write ? REG_INGRESS_CTRL : REG_RING_CFG;
+    access = "RING_CFG[0] read";
+    if (write)
+      access = "INGRESS_CTRL write";
+    edge_name = "apb_psel";
+    if (from_enable)
+      edge_name = "apb_penable";
+    what = $sformatf("%s, rst_n low %0d core cycles from %0d after %s rose", access, width, delay, edge_name);
+    if (!write)
+      reg_write(REG_RING_CFG, RING_CFG_PROGRAMMED);
+    resets = core_resets;
+
+    fork
+      apb_transfer(write, address, 32'h0000_00ff, rdata, slverr, done);
+      begin
+        @(posedge apb_penable);
+        @(posedge apb_clk);
+        access_end_ns = $realtime;
+      end
+      cut_reset_pulse(from_enable, delay, width, start_ns);
+    join
+
+    // refused when the reset began in the setup phase or the first access cycle
+    register_checks++;
+    if (!done)
+      fail({what, ": no apb_pready"});
+    else if (start_ns < access_end_ns && !slverr) begin
+      if (write)
+        fail({what, ": ended without apb_pslverr"});
+      else
+        fail($sformatf("%s: ended without apb_pslverr, read %h", what, rdata));
+    end else if (slverr && !write && rdata != 0)
+      fail($sformatf("%s: refused read returned %h, not 0", what, rdata));
+    else if (!slverr && !write && rdata != RING_CFG_PROGRAMMED)
+      fail($sformatf("%s: read without apb_pslverr returned %h, not the programmed %h", what, rdata,
+                     RING_CFG_PROGRAMMED));
+    if (done && start_ns >= access_end_ns) begin
+      if (start_ns >= access_end_ns + 10.0 * apb_last_waits)
+        cut_after_end++;
+      else if (slverr)
+        cut_late_refused++;
+      else
+        cut_late_taken++;
+    end
+
+    wait_core_status(what);
+    if (core_resets == resets)
+      fail({what, ": ingress_tready did not fall"});
+    reg_expect(REG_INGRESS_CTRL, 32'h0, 32'hffff_ffff, {what, ": INGRESS_CTRL after the reset"});
+    reg_expect(REG_RESET_STATUS, 32'h1, 32'h7, {what, ": RESET_STATUS after the reset"});
+    reg_write(REG_RESET_STATUS, 32'h7);
+    reg_expect(REG_RESET_STATUS, 32'h0, 32'h7, {what, ": RESET_STATUS cleared"});
+  endtask
+
+  task automatic run_cut_access();
+    int widths[] = '{1, 2, 3, 5, 8, 13, 20};
+
+    info("core_reset: core register accesses cut by short core resets");
+    ingress_hold();
+    reset_track = 1'b1;
+    probe = null;
+    cut_late_refused = 0;
+    cut_late_taken = 0;
+    cut_after_end = 0;
+    reg_expect(REG_INGRESS_CTRL, 32'h0, 32'hffff_ffff, "INGRESS_CTRL before the cut accesses");
+
+    // setup phase and first access cycle: every width is refused
+    for (int width = 1; width <= 20; width++) begin
+      cut_access(1'b1, 1'b0, 2, width);
+      cut_access(1'b1, 1'b1, 1, width);
+      cut_access(1'b1, 1'b1, 4, width);
+    end
+    foreach (widths[i]) begin
+      cut_access(1'b0, 1'b0, 2, widths[i]);
+      cut_access(1'b0, 1'b1, 1, widths[i]);
+      cut_access(1'b0, 1'b1, 4, widths[i]);
+    end
+
+    // later in the access phase either ending is allowed
+    foreach (widths[i])
+      for (int read = 0; read < 2; read++) begin
+        cut_access(!read, 1'b1, 10, widths[i]);
+        cut_access(!read, 1'b1, 20, widths[i]);
+      end
+    info($sformatf("core_reset: resets later in the access phase: %0d refused, %0d carried out, %0d after its end",
+                   cut_late_refused, cut_late_taken, cut_after_end));
+
+    reset_track = 1'b0;
+    core_resets = 0;
+    check_errors("after the cut accesses");
+    check_table("after the cut accesses");
+  endtask
+
+  // ==========================================================================
   // Run: core_reset
   // ==========================================================================
 
@@ -2489,6 +2637,7 @@ module bba_tile_tb;
     longint release_cycle;
 
     data_mode = 0;
+    run_cut_access();
     pll_relock(pll_ctrl_changed, "PLL_CTRL away from its defaults");
     reset_setup();
     reset_traffic(0, 1);
@@ -2618,6 +2767,36 @@ module bba_tile_tb;
                      what, done, slverr, value, apb_last_waits));
   endtask
 
+  // both resets low together, one released four APB cycles before the other
+  task automatic overlapped_resets(bit core_first, string what);
+    int resets;
+
+    reg_write(REG_INGRESS_CTRL, 32'h0000_0f0f);
+    reg_expect(REG_INGRESS_CTRL, 32'h0000_0f0f, 32'hffff_ffff, {what, ": INGRESS_CTRL written"});
+    reset_track = 1'b1;
+    probe = null;
+    resets = core_resets;
+    @(negedge apb_clk);
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    repeat (6) @(negedge apb_clk);
+    if (core_first)
+      rst_n = 1'b1;
+    else
+      apb_rst_n = 1'b1;
+    repeat (4) @(negedge apb_clk);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+
+    wait_core_status(what);
+    if (core_resets == resets)
+      fail({what, ": ingress_tready did not fall"});
+    reset_track = 1'b0;
+    reg_expect(REG_RESET_STATUS, 32'h5, 32'hffff_ffff, {what, ": RESET_STATUS"});
+    reg_expect(REG_INGRESS_CTRL, 32'h0, 32'hffff_ffff, {what, ": INGRESS_CTRL"});
+    reg_write(REG_RESET_STATUS, 32'h7);
+  endtask
+
   task automatic run_apb_reset();
     logic [31:0] value;
     bit pready_seen;
@@ -2744,6 +2923,14 @@ module bba_tile_tb;
     check_counts("apb_reset");
     check_errors("apb_reset");
     check_table("apb_reset");
+
+    // rst_n and apb_rst_n overlapping, in either release order
+    info("apb_reset: both resets, rst_n released first");
+    overlapped_resets(1'b1, "rst_n released before apb_rst_n");
+    info("apb_reset: both resets, apb_rst_n released first");
+    overlapped_resets(1'b0, "apb_rst_n released before rst_n");
+    check_errors("after both resets");
+    check_table("after both resets");
   endtask
 
   // ==========================================================================
