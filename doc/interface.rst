@@ -427,7 +427,8 @@ reset values.
 Address    Register          Access  Domain     Fields
 =========  ================  ======  =========  =========================================
 0x000      ID                RO      apb        0xBBA70001
-0x004      RESET_STATUS      W1C     apb        0 CORE: core domain was in reset;
+0x004      RESET_STATUS      W1C     apb        0 CORE: core domain was in reset (after
+                                                apb_rst_n, 1 if it was in reset during the APB reset);
                                                 1 UNLOCK: lock seen low while the APB domain was out of reset;
                                                 2 APB: APB reset (1 after apb_rst_n)
 0x008      PLL_STATUS        RO      apb        0 LOCK (synchronized);
@@ -465,9 +466,14 @@ apb_pready stays low for several cycles of both clocks. A core register access w
 the core domain is in reset, or an access to an address that Table 8.1 does not list,
 ends with apb_pslverr = 1, reads 0 and has no effect. The APB domain sees the end of a
 core reset up to five APB cycles after the core domain leaves it, and PLL_STATUS.CORE_RESET
-falls then. A core register access that is in flight when the core domain enters reset
-ends with apb_pslverr = 1 and is never carried out. A write cut by apb_rst_n may or may
-not reach its register. A PLL_CTRL access needs ref_clk running. PLL_CTRL drives the PLL's setting
+falls then. A core reset of any width that begins between the setup phase of a core
+register access and the cycle in which the core domain carries the access out ends the
+access with apb_pslverr = 1, and the access is never carried out. The request reaches the
+core domain after the first cycle of the access phase, so this holds for every core reset
+that begins before the end of that cycle. A core reset that begins after the access was
+carried out and before apb_pready may end it either way. A write in flight at a core reset
+is therefore never seen in its register after the reset. A write cut by apb_rst_n may or
+may not reach its register. A PLL_CTRL access needs ref_clk running. PLL_CTRL drives the PLL's setting
 pins from the reference domain, where the PLL samples them.
 
 9 Streaming Unit Boundary

@@ -59,7 +59,7 @@ reason = "no register field takes write data above bit 15"
 # in the functional mode
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.core_request_q", "u_apb.ref_request_q", "u_apb_core.ack_q", "u_pll_ctrl.ack_q", "u_pll.lock"]
+from   = ["u_apb.core_request_q", "u_apb.core_down_q", "u_apb.ref_request_q", "u_apb_core.ack_q", "u_pll_ctrl.ack_q", "u_pll.lock"]
 reason = "request and acknowledge toggles of the register handshakes, and the PLL lock, each into a two-flop synchronizer"
 
 [[crossing]]

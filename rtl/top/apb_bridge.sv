@@ -23,6 +23,7 @@ module apb_bridge (
   output logic [31:0] hold_wdata,
 
   output logic        core_request,
+  output logic        core_down,
   input  logic        core_ack,
   input  logic [31:0] core_rsp_rdata,
   input  logic        core_rsp_err,
@@ -33,9 +34,6 @@ module apb_bridge (
 );
 
   localparam logic [31:0] ID_VALUE = 32'hBBA7_0001;
-
-  // Core reset seen for this many cycles with no acknowledge means the core clock has stopped
-  localparam logic [2:0] CORE_STOPPED_CYCLES = 3'd7;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -52,8 +50,8 @@ module apb_bridge (
   logic        lock_prev_q;
   logic        core_ack_seen;
   logic        ref_ack_seen;
-  logic [2:0]  core_stopped_count_q;
-  logic        core_stopped;
+  logic        core_down_q;
+  logic        rst_n_q;
   logic        access;
   logic        word_aligned;
   logic        is_id;
@@ -134,20 +132,6 @@ module apb_bridge (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_stopped_count_q <= '0;
-    end else if ((state_q == CORE_WAIT) & ~core_running) begin
-      if (~core_stopped) begin
-        core_stopped_count_q <= core_stopped_count_q + 3'd1;
-      end
-    end else begin
-      core_stopped_count_q <= '0;
-    end
-  end
-
-  assign core_stopped = core_stopped_count_q == CORE_STOPPED_CYCLES;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       state_q <= IDLE;
       core_request_q <= 1'b0;
       ref_request_q <= 1'b0;
@@ -191,17 +175,19 @@ module apb_bridge (
           end
         end
 
+        // A core reset seen before the acknowledge ends the access with an error. The
+        // core port refuses a request that reaches it after the reset (core_down).
         CORE_WAIT: begin
-          if (core_ack_seen) begin
-            core_request_q <= 1'b0;
-            prdata_q <= (hold_write | core_rsp_err) ? 32'd0 : core_rsp_rdata;
-            pslverr_q <= core_rsp_err;
-            pready_q <= 1'b1;
-            state_q <= RESPOND;
-          end else if (core_stopped) begin
+          if (~core_running) begin
             core_request_q <= 1'b0;
             prdata_q <= '0;
             pslverr_q <= 1'b1;
+            pready_q <= 1'b1;
+            state_q <= RESPOND;
+          end else if (core_ack_seen) begin
+            core_request_q <= 1'b0;
+            prdata_q <= (hold_write | core_rsp_err) ? 32'd0 : core_rsp_rdata;
+            pslverr_q <= core_rsp_err;
             pready_q <= 1'b1;
             state_q <= RESPOND;
           end
@@ -246,7 +232,18 @@ module apb_bridge (
     end
   end
 
+  // Core reset seen, with every request raised before it withdrawn in the same
+  // cycle. The core port refuses requests from its own reset until it sees this.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_down_q <= 1'b1;
+    end else begin
+      core_down_q <= ~core_running;
+    end
+  end
+
   assign core_request = core_request_q;
+  assign core_down = core_down_q;
   assign ref_request = ref_request_q;
 
   assign apb_prdata = prdata_q;
@@ -260,9 +257,15 @@ module apb_bridge (
   assign reset_status_set = {1'b0, lock_prev_q & ~lock, ~core_running};
   assign reset_status_clear = ((state_q == RESPOND) & access & apb_pwrite & is_reset_status) ? apb_pwdata[2:0] : 3'd0;
 
+  // CORE clears as an APB reset begins and then records a core reset seen during it,
+  // so that one released before apb_rst_n is not lost
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_status_q <= 3'b100;
+      reset_status_q <= {2'b10, ~core_running | (reset_status_q[0] & ~rst_n_q)};
       lock_prev_q <= 1'b0;
     end else begin
       reset_status_q <= (reset_status_q & ~reset_status_clear) | reset_status_set;

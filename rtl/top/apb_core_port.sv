@@ -7,6 +7,7 @@ module apb_core_port (
   input  logic        rst_n,
 
   input  logic        request,
+  input  logic        core_down,
   input  logic        hold_write,
   input  logic [11:0] hold_addr,
   input  logic [31:0] hold_wdata,
@@ -24,6 +25,8 @@ module apb_core_port (
 );
 
   logic        request_seen;
+  logic        core_down_seen;
+  logic        refuse_q;
   logic        start;
   logic        busy_q;
   logic        reg_req_q;
@@ -41,15 +44,28 @@ module apb_core_port (
     .q   (request_seen)
   );
 
-  assign start = request_seen & ~ack_q & ~busy_q;
+  sync_bit u_core_down_sync (
+    .clk (clk),
+    .d   (core_down),
+    .q   (core_down_seen)
+  );
 
-  // In reset the acknowledge follows the request, so a request pending across a core reset
-  // ends with an error at the APB side and is never carried out after the reset.
+  assign start = request_seen & ~ack_q & ~busy_q & ~refuse_q;
+
+  // In reset, and after it until the bridge has seen it, the acknowledge follows the
+  // request with an error. A request raised before a core reset, even one that arrives
+  // after a short reset, therefore ends with an error and is never carried out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       reg_req_q <= 1'b0;
+      refuse_q <= 1'b1;
       ack_q <= request_seen;
+    end else if (refuse_q) begin
+      ack_q <= request_seen;
+      if (core_down_seen & ~request_seen) begin
+        refuse_q <= 1'b0;
+      end
     end else begin
       reg_req_q <= start;
       if (start) begin
@@ -75,12 +91,12 @@ module apb_core_port (
   end
 
   // response held until the next request
-  assign rsp_load = rst_n ? reg_ack : (request_seen & ~ack_q);
+  assign rsp_load = (rst_n & ~refuse_q) ? reg_ack : (request_seen & ~ack_q);
 
   always_ff @(posedge clk) begin
     if (rsp_load) begin
-      rsp_rdata_q <= reg_rdata & {32{rst_n}};
-      rsp_err_q <= reg_err | ~rst_n;
+      rsp_rdata_q <= reg_rdata & {32{rst_n & ~refuse_q}};
+      rsp_err_q <= reg_err | ~rst_n | refuse_q;
     end
   end
 

@@ -57,6 +57,7 @@ module bba_tile (
   logic [11:0]       hold_addr;
   logic [31:0]       hold_wdata;
   logic              core_request;
+  logic              core_down;
   logic              core_ack;
   logic [31:0]       core_rsp_rdata;
   logic              core_rsp_err;
@@ -187,6 +188,7 @@ module bba_tile (
     .hold_addr        (hold_addr),
     .hold_wdata       (hold_wdata),
     .core_request     (core_request),
+    .core_down        (core_down),
     .core_ack         (core_ack),
     .core_rsp_rdata   (core_rsp_rdata),
     .core_rsp_err     (core_rsp_err),
@@ -199,6 +201,7 @@ module bba_tile (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .request    (core_request),
+    .core_down  (core_down),
     .hold_write (hold_write),
     .hold_addr  (hold_addr),
     .hold_wdata (hold_wdata),
