@@ -53,8 +53,10 @@ input rises. Table 2.2 gives what each reset does.
 Reset       Resets                                         Leaves alone
 ==========  =============================================  =============================================
 rst_n       core domain: units, table, allocator,          APB registers, PLL settings, PLL lock,
-            ring-buffer writer, egress reader, core        RESET_STATUS (which records the reset)
-            registers (every ring disabled), counters
+            ring-buffer writer, egress reader, core        RESET_STATUS (which records the reset),
+            registers (every ring disabled), counters      the words of the buffer and coefficient
+                                                           SRAMs (a write cut by the reset may or
+                                                           may not land)
 apb_rst_n   APB domain (bridge, RESET_STATUS, PLL_STATUS)  core domain, unless the PLL loses lock
             and reference domain (PLL_CTRL to defaults)
 ==========  =============================================  =============================================
@@ -158,7 +160,8 @@ RING_CFG[a] gives antenna a's ring as a first buffer id, a length of 1 to 8 buff
 a consumer count. The ring holds buffers first, first + 1, and so on, modulo 64. The position in the ring is reset to 0 when the antenna's enable changes from 0 to 1 at
 a boundary. The first id and the consumer count are taken at each segment boundary, and
 the length when the position advances, so RING_CFG of an enabled antenna can be changed
-for its next segment.
+for its next segment. The position advances by one, or to 0 when it is at the last
+buffer of the length or beyond. The rings of enabled antennas must not share a buffer.
 
 At each segment boundary with at least one antenna enabled the writer checks the buffer
 at the ring position of every enabled antenna. If all of them are free, each starts a
@@ -167,7 +170,7 @@ number. The ring positions then advance by one. If any of them is not free, the 
 segment is dropped for every antenna: no buffer changes, the positions stay,
 DROP_COUNT increments, and every beat of the segment is discarded. SEGMENT_COUNT
 increments at every segment boundary with an antenna enabled, dropped or not, and its
-value at the boundary is the segment number.
+value before the increment is the segment number, so the first segment is 0.
 
 After the last beat of a written segment, each of its buffers completes once every ring
 write issued up to that beat has reached the SRAM. It goes to the completion queue (section 6.4) with the
@@ -237,7 +240,7 @@ in DESC_ERROR and its discard count increments. Table 5.3 lists the checks.
 Bit   Check that fails
 ====  ===============================================================================
 0     inputs_m1 does not fit the kernel (mac 0, combine 1 to 3, egress 0, coef_load 0)
-1     two inputs name the same buffer id
+1     two inputs name the same buffer id (mac, combine, egress)
 2     the output names the same buffer id as an input (mac, combine)
 3     consumer count is 0 (mac, combine)
 4     target above 8 (any kernel), or above 7 for coef_load
@@ -292,9 +295,10 @@ Each cycle the scheduler dispatches the oldest ready entry that can go:
   free slot.
 - egress: the egress reader has a free queue slot.
 
-A blocked entry never holds back a younger one. At dispatch the output buffer starts its
-fill, and UNIT_MAC_COUNT of the unit grows by the task's complex multiply-accumulates:
-outputs x products x 2 for mac, words x inputs x 2 for combine.
+A blocked entry never holds back a younger one. An entry leaves the table when it is
+dispatched. At dispatch the output buffer starts its fill, and UNIT_MACS of the unit
+grows by the task's complex multiply-accumulates: outputs x products x 2 for mac,
+words x inputs x 2 for combine.
 
 6.4 Completion
 --------------
@@ -429,11 +433,12 @@ Address    Register          Access  Domain     Fields
 0x000      ID                RO      apb        0xBBA70001
 0x004      RESET_STATUS      W1C     apb        0 CORE: core domain was in reset (after
                                                 apb_rst_n, 1 if it was in reset during the APB reset);
-                                                1 UNLOCK: lock seen low while the APB domain was out of reset;
+                                                1 UNLOCK: lock fell while the APB domain was out of reset;
                                                 2 APB: APB reset (1 after apb_rst_n)
 0x008      PLL_STATUS        RO      apb        0 LOCK (synchronized);
                                                 1 CORE_RESET: core domain in reset now
-0x010      PLL_CTRL          RW      ref        0 ENABLE (1); 6:1 MULT (8); 8:7 BW (1)
+0x010      PLL_CTRL          RW      ref        0 ENABLE (1); 6:1 MULT (8, the only rated
+                                                value); 8:7 BW (1)
 0x100      INGRESS_CTRL      RW      core       15:0 antenna enables (0)
 0x104      INGRESS_APPLIED   RO      core       15:0 enables applied at the last boundary
 0x108      SEGMENT_COUNT     RO      core       segment boundaries with an antenna enabled
@@ -443,10 +448,11 @@ Address    Register          Access  Domain     Fields
                                                 31:16 discarded descriptors (clears with
                                                 any write)
 0x118      TABLE_STATUS      RO      core       5:0 valid entries
-0x140+4a   RING_CFG[a]       RW      core       5:0 first id; 8:6 length minus one;
+0x140+4a   RING_CFG[a]       RW      core       5:0 first id (0); 8:6 length minus one (0);
                                                 15:12 consumers (1; 0 is stored as 1)
-0x180+4u   UNIT_BUSY[u]      WC      core       cycles from the dispatch of a task of
-                                                unit u until its done is taken
+0x180+4u   UNIT_BUSY[u]      WC      core       cycles in which at least one task of
+                                                unit u is between its dispatch and the
+                                                taking of its done
 0x1A0+4u   UNIT_MACS[u]      WC      core       complex multiply-accumulates dispatched
                                                 to unit u
 0x200+4b   BUFFER_STATE[b]   RO      core       1:0 state (0 free, 1 filling, 2 complete);

@@ -125,6 +125,6 @@ GDS files differ by their time stamps only, as in run W1.
 
 Both levels pass the whole sign-off at the release bars from one clean build at
 commit b2d4e8d, and every own check passes on the same layouts. This is the sign-off
-of release 1.0; the commit is tagged v1.0. The commits after b2d4e8d change proofs,
+of release 1.0, which is that commit. The commits after b2d4e8d change proofs,
 scripts for run records, records and documents, and no RTL, constraint, layout script
 or sign-off configuration.

@@ -10,8 +10,7 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-The design is **signed off** at both levels, and this is release 1.0, tagged v1.0 on
-commit b2d4e8d. One make signoff from a clean checkout at that commit, into an empty
+The design is **signed off** at both levels, and this is release 1.0, commit b2d4e8d. One make signoff from a clean checkout at that commit, into an empty
 build folder (run W2, 4 hours 24 minutes), rebuilt both levels to GDS at full size
 (layout T8 again: DEF, netlist and SPEF byte for byte), passed every own check on the final layouts (flat
 timing across both levels, scan shift through every chain, the four-state reset
