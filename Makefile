@@ -26,8 +26,10 @@ include formal/survivors.mk
 # Function checks
 # ----------------------------------------------------------------------------
 
+# The tile's checks, then the coverage of the unit's RTL by the same bench
 test:
-	signoff run signoff/bba_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/test
+	signoff run signoff/bba_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/test
+	signoff run signoff/stream_unit.toml --only coverage --out $(BUILD)/signoff/test-stream_unit
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -78,7 +78,8 @@ platform of OpenROAD-flow-scripts. The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesizes both
+It runs the sign-off command's lock, design, bench, coverage and mutant checks of the
+tile and the coverage check of the unit, synthesizes both
 levels, places the streaming unit, proves its placed netlist equal to the RTL, runs the
 early sign-off of both levels, checks the floorplan and scan targets, and shows the
 bump generator, the flat timing script, the port timing script and the hand-off
@@ -86,7 +87,7 @@ manifest failing on their bad cases. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make test` | testbench runs through the sign-off command |
+| `make test` | testbench runs, coverage of both levels and mutants through the sign-off command |
 | `make final-bba_tile` | the unit to GDS and its views, then the top to GDS |
 | `make handoff-stream_unit` | the unit's hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) with the PLL's, under build/handoff, each folder with a manifest of checksums and sizes |
 | `make handoff-bba_tile` | the tile's hand-off views, the same set, with the unit's and the PLL's |
