@@ -281,9 +281,11 @@ through the sign-off command in twelve runs. Table 5 lists them.
    * - test=random
      - random descriptor streams against the model
    * - test=core_reset
-     - rst_n alone in traffic, with an access in the first cycle after it (R7)
+     - register accesses cut by core resets of 1 to 20 cycles, then rst_n alone in
+       traffic, with an access in the first cycle after it (R7)
    * - test=apb_reset
-     - apb_rst_n alone, with changed PLL settings and relock (R7)
+     - apb_rst_n alone, with changed PLL settings and relock, then both resets
+       together, released in either order (R7)
 
 The unit is tested where it stands. The project's own scripts cover what the sign-off
 command does not measure: the floorplan and scan check (utilization, channels,
@@ -322,3 +324,10 @@ unit's address generator, which judged a state that had never been reset. Every
 assertion now waits for its block's first reset, through a flag with a start value
 that only assertions read. The change touches assertion code alone, and synthesis
 gives byte-identical netlists at both levels before and after it.
+
+A second change, at commit b90e9e2, mends the APB bridge and the core end of its
+register handshake. Its reason is the failing cases of runs test=core_reset and
+test=apb_reset (commit 32c51f3): a core register access cut by a short core reset was
+carried out after it, and a core reset released inside an APB reset left
+RESET_STATUS.CORE clear. It changes the top level alone, so the unit's netlist and
+layout are unchanged, and the top was laid out again (layout T9).
