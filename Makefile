@@ -115,8 +115,9 @@ port-timing-case: synth-bba_tile
 # (flat timing, scan shift, the four-state reset check, the floorplan and PLL
 # routing checks, the Vt share, the forwarded clock), then the sign-off
 # command whole, one level at a time, at the release bars, under which an
-# open item fails, then the hand-off views of both levels. The release run
-# adds --record to SIGNOFF_FLAGS, which rewrites runs/signoff.csv
+# open item fails, then the hand-off views of both levels. The command
+# refuses --record at the release bars, so runs/signoff.csv is renewed by a
+# run with --record before the release run, which compares against it
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_RUN   := signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
