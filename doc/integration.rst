@@ -64,11 +64,11 @@ The ingress, egress and descriptor ports are timed on core_clk, which the tile's
 PLL makes from ref_clk. Neighbouring logic must be clocked from core_clk_out, the
 forwarded core clock, and balanced to it. The port budgets count from the mean arrival
 of core_clk at the tile's registers. Table 2 gives the offset of core_clk_out from
-that mean on the routed layout T8, in functional mode, with the early and late arrivals
+that mean on the routed layout T9, in functional mode, with the early and late arrivals
 of the port taken about their midpoint, as make forwarded-clock reports it. A negative
 offset means that core_clk_out leaves ahead of the mean.
 
-.. list-table:: Table 2. Forwarded clock against the register mean (layout T8)
+.. list-table:: Table 2. Forwarded clock against the register mean (layout T9)
    :header-rows: 1
 
    * - Corner
@@ -76,29 +76,29 @@ offset means that core_clk_out leaves ahead of the mean.
      - core_clk_out, early to late
      - Offset
    * - SS
-     - 443.3 ps
-     - 386.5 to 441.4 ps
-     - -29.4 ps
+     - 419.8 ps
+     - 358.0 to 408.1 ps
+     - -36.7 ps
    * - FF
-     - 276.3 ps
-     - 239.3 to 272.2 ps
-     - -20.6 ps
+     - 259.6 ps
+     - 219.7 to 249.6 ps
+     - -25.0 ps
 
-Times count from the PLL's output pin. The falling edge of core_clk_out keeps 29.1 ps
+Times count from the PLL's output pin. The falling edge of core_clk_out keeps 64.9 ps
 of slack at SS against its check at the next rising edge.
 
 make port-timing reads the routed top's netlist and SPEF with the unit's timing view
 of the same corner, one corner a session in functional mode, and gives the timing of
 each core-clock port group at the tile's pins against the edge of core_clk_out at its
-pin. It reads core_clk_out at 386.5 to 441.6 ps (SS) and 239.3 to 272.3 ps (FF), within
+pin. It reads core_clk_out at 358.0 to 408.3 ps (SS) and 219.6 to 249.6 ps (FF), within
 0.2 ps of Table 2, which the layout tool's own timer reads. For each figure the edge of
 core_clk_out that is worse for it is taken, so that the port's own early-late spread
 is included: the late edge for an input's latest arrival and for an output's earliest
 change, the early edge for an input's hold and an output's latest arrival. Table 3
-gives the figures of run PT1 on layout T8 (commit 1f7d17d, which run W1 rebuilt to
-the same DEF and SPEF).
+gives the figures of run PT2 on layout T9 (commit f65babb, whose DEF and SPEF the
+release build rebuilt byte for byte).
 
-.. list-table:: Table 3. Core-clock ports against core_clk_out (run PT1)
+.. list-table:: Table 3. Core-clock ports against core_clk_out (run PT2)
    :header-rows: 1
 
    * - Group
@@ -109,56 +109,56 @@ the same DEF and SPEF).
    * - ingress_tdata, tvalid, tlast, tuser
      - 70 in
      - latest arrival / must hold until
-     - 546.2 / -143.0 ps
-     - 766.9 / -58.6 ps
+     - 547.9 / -134.2 ps
+     - 772.7 / -56.8 ps
    * - ingress_tready
      - 1 out
      - stable from / changes after
-     - 565.6 / 370.5 ps
-     - 317.7 / 207.4 ps
+     - 556.9 / 367.9 ps
+     - 297.9 / 195.6 ps
    * - egress_tdata, tvalid, tlast, tuser
      - 74 out
      - stable from / changes after
-     - 494.8 / 192.7 ps
-     - 292.0 / 99.7 ps
+     - 547.4 / 208.5 ps
+     - 301.1 / 109.7 ps
    * - egress_tready
      - 1 in
      - latest arrival / must hold until
-     - 492.5 / -123.1 ps
-     - 724.2 / -51.7 ps
+     - 517.2 / -83.0 ps
+     - 739.2 / -31.3 ps
    * - desc_data, desc_valid
      - 65 in
      - latest arrival / must hold until
-     - 583.9 / -56.1 ps
-     - 757.7 / -28.2 ps
+     - 602.8 / -52.4 ps
+     - 769.0 / -23.6 ps
    * - desc_ready
      - 1 out
      - stable from / changes after
-     - 412.9 / 231.5 ps
-     - 235.2 / 134.4 ps
+     - 452.7 / 272.7 ps
+     - 250.1 / 150.5 ps
 
 A negative hold time means that the input may change before the edge of core_clk_out
 at the tile's pin. Every group keeps positive slack on both checks inside the tile
-(setup at least 38.9 ps at SS, hold at least 45.5 ps at FF, both on desc).
+(setup at least 48.8 ps at SS, hold at least 45.1 ps at FF, both on desc).
 
 A neighbour clocked from core_clk_out and balanced to it launches and captures on the
 edge of core_clk_out at the tile's pin. At SS, with 30 ps of uncertainty taken from
 each cycle of 1017.25 ps, the budgets are met as follows:
 
 - ingress: a source that delivers within its 360 ps arrives by 360 ps, and the tile
-  takes data up to 546.2 ps, which leaves 186.2 ps. Any clock-to-output delay meets
-  the hold time of -143.0 ps. ingress_tready is stable 565.6 ps after the edge, which
-  leaves 1017.25 - 30 - 565.6 = 421.7 ps for the source's wire and setup against its
+  takes data up to 547.9 ps, which leaves 187.9 ps. Any clock-to-output delay meets
+  the hold time of -134.2 ps. ingress_tready is stable 556.9 ps after the edge, which
+  leaves 1017.25 - 30 - 556.9 = 430.4 ps for the source's wire and setup against its
   360 ps.
-- egress: the tile's egress outputs are stable 494.8 ps after the edge, which leaves
-  1017.25 - 30 - 494.8 = 492.5 ps against the receiver's 400 ps, and they change no
-  earlier than 192.7 ps after the edge (99.7 ps at FF), which covers the receiver's
-  hold time. egress_tready may arrive up to 492.5 ps against its 400 ps.
-- descriptors: data and desc_valid may arrive up to 583.9 ps against the budget of
-  510 ps, and desc_ready is stable after 412.9 ps, which leaves 574.4 ps against 510.
+- egress: the tile's egress outputs are stable 547.4 ps after the edge, which leaves
+  1017.25 - 30 - 547.4 = 439.9 ps against the receiver's 400 ps, and they change no
+  earlier than 208.5 ps after the edge (109.7 ps at FF), which covers the receiver's
+  hold time. egress_tready may arrive up to 517.2 ps against its 400 ps.
+- descriptors: data and desc_valid may arrive up to 602.8 ps against the budget of
+  510 ps, and desc_ready is stable after 452.7 ps, which leaves 534.6 ps against 510.
 
-The least margin of each interface is thus 61.7 ps (ingress_tready), 92.5 ps (both
-egress directions) and 64.4 ps (desc_ready) at SS.
+The least margin of each interface is thus 70.4 ps (ingress_tready), 39.9 ps (egress
+outputs) and 24.6 ps (desc_ready) at SS.
 
 The script fails on a group that matches no port, on a port that is no input or output
 as its group says, and on a port without a timed check at the corner. Its failing
@@ -186,8 +186,9 @@ in the top's cycle. The unit keeps 200 ps from an input pin to its register and 
 from its register to an output pin; the derivation is in the constraints note,
 Baseband Accelerator Tile: Constraints.
 
-Table 4 gives what each port group keeps of its budget in the flat run F9 on the final
-layouts, the worst pin of the eight units. The budgets count from the mean arrival of
+Table 4 gives what each port group keeps of its budget in the flat run of the release
+build (run W3) on the final layouts, the worst pin of the eight units. The budgets
+count from the mean arrival of
 core_clk (test_clk for scan) at the unit's own flops, with the 30 ps setup uncertainty
 inside the unit's share, as the unit's constraints count them. The flat netlist has no
 timing point at a unit pin, so the port buffer inside the unit stands for it: its
@@ -195,7 +196,7 @@ input for an input port, its output for an output port. The hold column is the h
 slack of the paths through those pins. Setup budgets are judged at SS and given at FF
 for reference.
 
-.. list-table:: Table 4. Unit port budgets in the flat run (run F9, worst of eight units)
+.. list-table:: Table 4. Unit port budgets in the flat run (run W3, worst of eight units)
    :header-rows: 1
 
    * - Group
@@ -208,111 +209,111 @@ for reference.
    * - task_valid, task_data
      - 130 in
      - 200 ps
-     - +31.0 ps
-     - +118.0 ps
-     - +123.9 ps
-     - +54.2 ps
+     - +32.5 ps
+     - +117.8 ps
+     - +119.2 ps
+     - +48.2 ps
    * - task_ready
      - 1 out
      - 150 ps
-     - +11.6 ps
-     - +73.1 ps
-     - +157.6 ps
-     - +76.9 ps
+     - +13.6 ps
+     - +74.2 ps
+     - +181.2 ps
+     - +92.0 ps
    * - done_ready
      - 1 in
      - 200 ps
-     - +12.0 ps
-     - +105.0 ps
-     - +247.1 ps
-     - +117.4 ps
+     - +14.2 ps
+     - +106.7 ps
+     - +276.7 ps
+     - +129.6 ps
    * - done_valid, done_task
      - 2 out
      - 150 ps
-     - +7.4 ps
-     - +69.7 ps
-     - +98.8 ps
-     - +46.9 ps
+     - +7.1 ps
+     - +69.6 ps
+     - +66.6 ps
+     - +31.4 ps
    * - rd_req_valid, bank, addr
      - 14 out
      - 150 ps
-     - -2.4 ps
-     - +67.4 ps
-     - +79.7 ps
-     - +36.8 ps
+     - -0.7 ps
+     - +67.6 ps
+     - +78.4 ps
+     - +36.1 ps
    * - rd_req_ready
      - 1 in
      - 200 ps
-     - +20.1 ps
-     - +104.0 ps
-     - +295.3 ps
-     - +139.1 ps
+     - +23.6 ps
+     - +108.3 ps
+     - +258.7 ps
+     - +120.7 ps
    * - rd_rsp_valid, rd_rsp_data
      - 65 in
      - 200 ps
-     - +36.5 ps
-     - +119.1 ps
-     - +94.0 ps
-     - +34.2 ps
+     - +37.6 ps
+     - +118.5 ps
+     - +108.6 ps
+     - +43.9 ps
    * - wr_req_valid, bank, addr, data, slot
      - 79 out
      - 150 ps
-     - -3.0 ps
-     - +68.6 ps
-     - +52.1 ps
-     - +24.5 ps
+     - -3.4 ps
+     - +67.9 ps
+     - +52.7 ps
+     - +27.8 ps
    * - wr_req_ready
      - 1 in
      - 200 ps
-     - +21.0 ps
-     - +101.2 ps
-     - +276.2 ps
-     - +131.2 ps
+     - +20.5 ps
+     - +101.1 ps
+     - +270.5 ps
+     - +128.0 ps
    * - wr_ack
      - 2 in
      - 200 ps
-     - +24.1 ps
-     - +113.1 ps
-     - +177.3 ps
-     - +70.3 ps
+     - +18.6 ps
+     - +111.7 ps
+     - +179.8 ps
+     - +76.0 ps
    * - bank_rd_valid, addr; bank_wr_valid, addr, data
      - 86 in
      - 200 ps
-     - +14.4 ps
-     - +113.0 ps
-     - +116.3 ps
-     - +40.3 ps
+     - +16.0 ps
+     - +112.6 ps
+     - +115.0 ps
+     - +40.5 ps
    * - bank_rd_rsp_data
      - 64 out
      - 150 ps
-     - -3.1 ps
-     - +71.7 ps
-     - +68.0 ps
-     - +31.5 ps
+     - -0.7 ps
+     - +72.4 ps
+     - +58.4 ps
+     - +30.9 ps
    * - scan_in (shift)
      - 4 in
      - 200 ps
-     - +65.8 ps
-     - +137.8 ps
-     - +144.7 ps
-     - +60.2 ps
+     - +66.8 ps
+     - +139.4 ps
+     - +145.2 ps
+     - +54.0 ps
    * - scan_out (shift)
      - 4 out
      - 150 ps
-     - -7.5 ps
-     - +63.8 ps
-     - +144.7 ps
-     - +68.0 ps
+     - -6.2 ps
+     - +62.9 ps
+     - +145.2 ps
+     - +68.4 ps
 
 The output groups keep the least. The unit was signed off against a load of 4 fF on
 each output, and the top's wires to the crossbar load its output buffers more, so the
-read and write requests and the bank read data use up to 3.1 ps more than the 150 ps
-at SS, and the scan outputs by up to 7.5 ps in shift mode. Setup and hold across both levels
+read and write requests and the bank read data use up to 3.4 ps more than the 150 ps
+at SS, and the scan outputs up to 6.2 ps more in shift mode. Setup and hold across both levels
 still pass in the same run (setup +22.2 ps at SS, hold +7.1 ps at FF), so the overrun is
 taken from the top's share of the cycle, which has slack to spare. bank_rd_rsp_valid
 is not read by the top, which follows its own tag of each granted read, so it has no
 timed path and is left out of the bank group.
 
-The clock reaches the unit clock pins from 286.0 to 295.4 ps at SS and from 182.7 to
-190.6 ps at FF after the PLL's output pin, a spread of 9.4 and 7.9 ps against the 25 ps
-allowed (run F9).
+The clock reaches the unit clock pins from 267.0 to 281.5 ps at SS and from 169.0 to
+178.7 ps at FF after the PLL's output pin, a spread of 14.5 and 9.7 ps against the 25 ps
+allowed (run W3).

@@ -586,6 +586,105 @@ of its own.
      - 0 judged markers
      - 56,281 logic
      - u8_v8_head.rst
+   * - B3
+     - 32c51f3
+     - bba_tile
+     - bench with the reset cases: fails on the frozen RTL (core_reset 50 FAIL lines, apb_reset 1), all 12 runs pass on b90e9e2
+     -
+     -
+     -
+     -
+     -
+     -
+     - t9_bridge_mend.rst
+   * - T9
+     - b90e9e2
+     - bba_tile
+     - GDS, ECO, with the mended bridge
+     - +44.2 (flow)
+     - 0
+     - +12.6 (ECO stage)
+     - 0
+     - 0 router markers
+     - 90,312 placed, 72%
+     - t9_bridge_mend.rst
+   * - PT2
+     - f65babb
+     - bba_tile
+     - port timing on T9
+     -
+     -
+     -
+     -
+     -
+     -
+     - w3_release.rst
+   * - R2
+     - b90e9e2
+     - bba_tile
+     - partial run with --record on T9: size, placement, routing, power, slack, exceptions, constrained, clocks, electrical pass
+     - +49.4
+     - 0
+     - +12.6 (FF)
+     -
+     -
+     - 56,487 synthesized
+     - w3_release.rst
+   * - W3a
+     - f57d911
+     - both
+     - make signoff from a clean checkout: own checks pass, U9 SIGNOFF PASS; stopped in V9, whose record check would fail on the excepted endpoints
+     -
+     -
+     -
+     -
+     -
+     -
+     - w3_release.rst
+   * - W3
+     - 5b5490f
+     - both
+     - make signoff from a clean checkout in its own order: own checks PASS, U10 and V10 pass, hand-off (release 1.1)
+     - +44.2 (flow)
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 216,744 routed
+     - w3_release.rst
+   * - U10
+     - 5b5490f
+     - stream_unit
+     - whole sign-off at the release bars, SIGNOFF PASS, 29 checks
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 judged markers
+     - 13,031 logic
+     - w3_release.rst
+   * - V10
+     - 5b5490f
+     - bba_tile
+     - whole sign-off at the release bars after U10, SIGNOFF PASS, 30 checks; mutants 29 of 30
+     - +49.4
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 judged markers
+     - 56,384 logic
+     - w3_release.rst
+   * - D4
+     - f57d911, 5b5490f
+     - bba_tile
+     - DRC on two further window draws of T9 (seeds 1 and 2), pass; three draws cover 506 of 1,568 windows
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - w3_release.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
