@@ -75,14 +75,13 @@ platform of OpenROAD-flow-scripts. The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the
-tile and the coverage check of the unit, synthesizes both
-levels, places the streaming unit, proves its placed netlist equal to the RTL, runs the
-early sign-off of both levels, checks the floorplan and scan targets, and shows the
-bump generator, the flat timing script, the port timing script and the hand-off
-manifest failing on their bad cases. Other targets:
-A fresh clone ran .ci/run with an empty HOME in 11 minutes 55 seconds at commit
+tile and the coverage check of the unit, synthesizes both levels, places the streaming
+unit, proves its placed netlist equal to the RTL, runs the early sign-off of both
+levels, checks the floorplan and scan targets, and shows the bump generator, the flat
+timing script, the port timing script and the hand-off manifest failing on their bad
+cases. A fresh clone ran .ci/run with an empty HOME in 11 minutes 55 seconds at commit
 f65babb, with other runs on the machine; the coverage checks took 130 s of it for the
-tile and 121 s for the unit.
+tile and 121 s for the unit (run record runs/w3_release.rst). Other targets:
 
 | Target | What it does |
 |---|---|
