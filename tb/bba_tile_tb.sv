@@ -2590,8 +2590,6 @@ module bba_tile_tb;
   endtask
 
   task automatic run_cut_access();
-    int widths[] = '{1, 2, 3, 5, 8, 13, 20};
-
     info("core_reset: core register accesses cut by short core resets");
     ingress_hold();
     reset_track = 1'b1;
@@ -2607,17 +2605,17 @@ module bba_tile_tb;
       cut_access(1'b1, 1'b1, 1, width);
       cut_access(1'b1, 1'b1, 4, width);
     end
-    foreach (widths[i]) begin
-      cut_access(1'b0, 1'b0, 2, widths[i]);
-      cut_access(1'b0, 1'b1, 1, widths[i]);
-      cut_access(1'b0, 1'b1, 4, widths[i]);
+    for (int width = 1; width <= 20; width++) begin
+      cut_access(1'b0, 1'b0, 2, width);
+      cut_access(1'b0, 1'b1, 1, width);
+      cut_access(1'b0, 1'b1, 4, width);
     end
 
     // later in the access phase either ending is allowed
-    foreach (widths[i])
+    for (int width = 1; width <= 20; width++)
       for (int read = 0; read < 2; read++) begin
-        cut_access(!read, 1'b1, 10, widths[i]);
-        cut_access(!read, 1'b1, 20, widths[i]);
+        cut_access(!read, 1'b1, 10, width);
+        cut_access(!read, 1'b1, 20, width);
       end
     info($sformatf("core_reset: resets later in the access phase: %0d refused, %0d carried out, %0d after its end",
                    cut_late_refused, cut_late_taken, cut_after_end));
