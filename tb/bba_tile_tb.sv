@@ -2589,7 +2589,119 @@ module bba_tile_tb;
     reg_expect(REG_RESET_STATUS, 32'h0, 32'h7, {what, ": RESET_STATUS cleared"});
   endtask
 
+  // ==========================================================================
+  // Core register access just after a short core reset
+  // ==========================================================================
+
+  localparam logic [31:0] RING_CFG_RESET = 32'h0000_1000;
+
+  // by window: 0 rst_n low at the setup phase, 1 ended before it, 2 ended
+  // early enough for the APB side to have seen the end
+  int early_refused[3];
+  int early_taken[3];
+
+  // rst_n falls at the first core clock fall after a point lead half APB
+  // cycles before apb_psel rises, and stays low for width core cycles. The
+  // core domain has left reset by the third core clock rise after rst_n.
+  task automatic early_reset_pulse(int lead, int width, output real start_ns, output real end_ns,
+                                   output real core_up_ns);
+    if (lead % 2 == 1)
+      @(posedge apb_clk);
+    @(negedge core_clk_out);
+    rst_n = 1'b0;
+    start_ns = $realtime;
+    repeat (width) @(negedge core_clk_out);
+    rst_n = 1'b1;
+    end_ns = $realtime;
+    repeat (3) @(posedge core_clk_out);
+    core_up_ns = $realtime;
+  endtask
+
+  task automatic early_access(bit write, int lead, int width);
+    logic [11:0] address;
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit slverr;
+    bit done;
+    int resets;
+    real psel_ns;
+    real start_ns;
+    real end_ns;
+    real core_up_ns;
+    int window;
+    string what;
+    string access;
+
+    address = write ? REG_INGRESS_CTRL : REG_RING_CFG;
+    access = "RING_CFG[0] read";
+    if (write)
+      access = "INGRESS_CTRL write";
+    what = $sformatf("%s, rst_n low %0d core cycles from %0d.%0d APB cycles before apb_psel rose", access, width,
+                     lead / 2, 5 * (lead % 2));
+    if (!write)
+      reg_write(REG_RING_CFG, RING_CFG_PROGRAMMED);
+    resets = core_resets;
+
+    // apb_psel rises at the ((lead + 1) / 2)th APB clock fall from here
+    @(negedge apb_clk);
+    fork
+      begin
+        repeat ((lead + 1) / 2 - 1) @(negedge apb_clk);
+        apb_transfer(write, address, 32'h0000_00ff, rdata, slverr, done);
+      end
+      begin
+        @(posedge apb_psel);
+        psel_ns = $realtime;
+      end
+      early_reset_pulse(lead, width, start_ns, end_ns, core_up_ns);
+    join
+
+    // rst_n still low at the setup phase: refused. Ended before it: either
+    // ending, with data and effect to match. Ended so early that the APB
+    // side has seen the core leave reset: carried out.
+    window = 1;
+    if (end_ns > psel_ns)
+      window = 0;
+    else if (psel_ns >= core_up_ns + 50.0)
+      window = 2;
+    register_checks++;
+    if (!done)
+      fail({what, ": no apb_pready"});
+    else if (window == 0 && !slverr) begin
+      if (write)
+        fail({what, ": rst_n low at the setup phase, ended without apb_pslverr"});
+      else
+        fail($sformatf("%s: rst_n low at the setup phase, ended without apb_pslverr, read %h", what, rdata));
+    end else if (window == 2 && slverr)
+      fail($sformatf("%s: ended with apb_pslverr %0.1f ns after the core domain left reset", what,
+                     psel_ns - core_up_ns));
+    else if (slverr && !write && rdata != 0)
+      fail($sformatf("%s: refused read returned %h, not 0", what, rdata));
+    else if (!slverr && !write && rdata != RING_CFG_RESET)
+      fail($sformatf("%s: read without apb_pslverr returned %h, not the reset value %h", what, rdata,
+                     RING_CFG_RESET));
+    if (done && slverr)
+      early_refused[window]++;
+    else if (done)
+      early_taken[window]++;
+
+    // a write carried out stays after the reset
+    wait_core_status(what);
+    if (core_resets == resets)
+      fail({what, ": ingress_tready did not fall"});
+    expected = (write && done && !slverr && window != 0) ? 32'h0000_00ff : 32'h0;
+    reg_expect(REG_INGRESS_CTRL, expected, 32'hffff_ffff, {what, ": INGRESS_CTRL after the access"});
+    if (expected != 0)
+      reg_write(REG_INGRESS_CTRL, 32'h0);
+    reg_expect(REG_RESET_STATUS, 32'h1, 32'h7, {what, ": RESET_STATUS after the reset"});
+    reg_write(REG_RESET_STATUS, 32'h7);
+    reg_expect(REG_RESET_STATUS, 32'h0, 32'h7, {what, ": RESET_STATUS cleared"});
+  endtask
+
   task automatic run_cut_access();
+    int leads[] = '{16, 12, 6, 4, 3, 2, 1};
+    int widths[] = '{1, 2, 3, 5, 7, 10, 12, 15, 20};
+
     info("core_reset: core register accesses cut by short core resets");
     ingress_hold();
     reset_track = 1'b1;
@@ -2619,6 +2731,21 @@ module bba_tile_tb;
       end
     info($sformatf("core_reset: resets later in the access phase: %0d refused, %0d carried out, %0d after its end",
                    cut_late_refused, cut_late_taken, cut_after_end));
+
+    // resets from 8 to 0.5 APB cycles before apb_psel rises (lead in half cycles)
+    early_refused = '{0, 0, 0};
+    early_taken = '{0, 0, 0};
+    foreach (leads[i])
+      foreach (widths[j]) begin
+        early_access(1'b1, leads[i], widths[j]);
+        early_access(1'b0, leads[i], widths[j]);
+      end
+    info($sformatf("core_reset: resets before the setup phase: %0d refused, %0d carried out",
+                   early_refused[0] + early_refused[1] + early_refused[2],
+                   early_taken[0] + early_taken[1] + early_taken[2]));
+    info($sformatf("core_reset: refused/carried out: low at apb_psel %0d/%0d, ended earlier %0d/%0d, end seen by APB %0d/%0d",
+                   early_refused[0], early_taken[0], early_refused[1], early_taken[1], early_refused[2],
+                   early_taken[2]));
 
     reset_track = 1'b0;
     core_resets = 0;
