@@ -281,8 +281,9 @@ through the sign-off command in twelve runs. Table 5 lists them.
    * - test=random
      - random descriptor streams against the model
    * - test=core_reset
-     - register accesses cut by core resets of 1 to 20 cycles, then rst_n alone in
-       traffic, with an access in the first cycle after it (R7)
+     - register accesses cut by core resets of 1 to 20 cycles or begun just after
+       one, then rst_n alone in traffic, with an access in the first cycle after it
+       (R7)
    * - test=apb_reset
      - apb_rst_n alone, with changed PLL settings and relock, then both resets
        together, released in either order (R7)
