@@ -685,6 +685,17 @@ of its own.
      - 0 judged markers
      -
      - w3_release.rst
+   * - B4
+     - c97f3fe
+     - both
+     - function checks on T9 with the accesses just after a short core reset: bench, coverage (tile 99.5% lines, 98.8% branches), mutants (29 and 27 of 30) and gate-level runs pass at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - t9_bridge_mend.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

@@ -25,7 +25,9 @@ streaming unit ended in SIGNOFF PASS with 29 checks passed (run U10) and the top
 in SIGNOFF PASS with 30 checks passed (run V10), in both modes, and the hand-off views
 of both levels were built with their manifests. signoff/pending is empty. The picture
 is of layout T9. Every figure below comes from a run in [runs/](runs/runs.rst) at the
-commit named; the commits after 5b5490f change run records and documents only.
+commit named. The commits after 5b5490f change run records, documents and the
+testbench's reset trials, whose function checks at both levels pass (run B4 at
+c97f3fe).
 
 ## Targets and measured results
 
@@ -43,10 +45,10 @@ commit named; the commits after 5b5490f change run records and documents only.
 | Forwarded clock core_clk_out | offset stated for integration | -36.7 ps (SS) and -25.0 ps (FF) from the register mean, 64.9 ps slack on its check at SS (make forwarded-clock) | W3 | 5b5490f |
 | Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 70.4, 39.9 and 24.6 ps to spare at SS (make port-timing, Integration, section 2) | PT2 | f65babb |
 | MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U10, V10 | 5b5490f |
-| Testbench | every run passes | 12 of 12 runs pass, with the reset cases of run B3; gate-level runs 24 of 24 | V10 | 5b5490f |
-| Coverage, lines and branches | 90% | 99.2% of lines, 98.6% of branches (tile); 99.1% and 98.2% (unit) | V10, U10 | 5b5490f |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U10, M2 | 5b5490f, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V10, M2 | 5b5490f, 103e5c2 |
+| Testbench | every run passes | 12 of 12 runs pass, with the reset cases of runs B3 and B4; gate-level runs 24 of 24 | B4 | c97f3fe |
+| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile); 99.1% and 98.2% (unit) | B4 | c97f3fe |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U10, B4, M2 | 5b5490f, c97f3fe, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V10, B4, M2 | 5b5490f, c97f3fe, 103e5c2 |
 | Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U10 | 5b5490f |
 | Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,384 logic cells (buffers and ties aside) | V10 | 5b5490f |
 | Routed cells, whole tile | about 226,000 (first estimate) | 216,744: 8 x 15,804 in the units and 90,312 at the top (flow summaries, fill and taps aside) | W3 | 5b5490f |
@@ -165,7 +167,10 @@ must be confirmed by the package; the drop analysis feeds each unit strap at its
 and middle, so the top's figure depends on that model of the units; the SRAM has a
 typical view only and the PLL's views are written from the specification; the
 assertions' reset flag relies on the simulator keeping declared start values; the
-reset cases of run B3 start their pulses on core clock falls only, allow either
-outcome for a reset that begins after the first access cycle (they then check only
-that the write is not seen after the reset), and never reach the bridge's abort
-before it raises a request (apb_bridge.sv, CORE_START, uncovered in V10's coverage).
+reset cases start their pulses on core clock falls only, without sweeping the phase
+between the core and APB clocks, and allow either outcome for a reset that begins
+after the first access cycle (they then check only that the write is not seen after
+the reset) and for an access that starts after rst_n rose but before the APB domain
+has seen it; the accesses that start just after a short reset use nine of the twenty
+widths; the bridge's wait in its core start state for an earlier acknowledge to fall
+is uncovered (run B4).
