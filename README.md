@@ -74,16 +74,18 @@ tools named in [tools/README.rst](tools/README.rst) (synthesis, place and route,
 simulation and equivalence), OpenROAD's `sta`, Verilator, KLayout and the ASAP7
 platform of OpenROAD-flow-scripts. The test command, which CI runs, is:
 
-    make ci
+    make -j3 --output-sync=target ci THREADS=4
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks of the
 tile and the coverage check of the unit, synthesizes both levels, places the streaming
 unit, proves its placed netlist equal to the RTL, runs the early sign-off of both
 levels, checks the floorplan and scan targets, and shows the bump generator, the flat
 timing script, the port timing script and the hand-off manifest failing on their bad
-cases. A fresh clone ran .ci/run with an empty HOME in 11 minutes 55 seconds at commit
-f65babb, with other runs on the machine; the coverage checks took 130 s of it for the
-tile and 121 s for the unit (run record runs/w3_release.rst). Other targets:
+cases. Make runs three targets at a time, so that the sign-off command's checks run
+beside synthesis and placement, and the layout steps take four threads each. One
+target at a time, a fresh clone ran .ci/run with an empty HOME in 20 minutes 22
+seconds at commit a81ccde, over the aim of 20 minutes (run record
+runs/t9_bridge_mend.rst, section 6). Other targets:
 
 | Target | What it does |
 |---|---|
