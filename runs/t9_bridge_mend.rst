@@ -227,3 +227,22 @@ wait in the core start state (line 172) stays uncovered. The pre-setup trials do
 sweep the phase between the core and APB clocks and use nine of the twenty widths.
 They count a pulse as ended once rst_n has risen, although the core domain leaves
 reset only at the third core clock rise after it, so either ending is accepted there.
+
+6 CI Time
+=========
+
+With the new trials, .ci/run in a fresh clone with an empty HOME, alone on the
+machine, passed at commit a81ccde in 20 minutes 22 seconds, over the aim of 20 minutes.
+make ci then ran one target at a time, and the layout steps took eight threads. Since
+commit 66aeff1, .ci/run runs make with three targets at a time and four layout
+threads, so that the sign-off command's function checks run beside synthesis,
+placement, equivalence and the early runs. At that commit the same test passed in 12
+minutes 19 seconds:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 252 s
+   PASS  coverage     3 of 3 items passed, 281 s
+   PASS  mutants      2 of 2 items passed, 472 s
+   PASS  coverage     3 of 3 items passed, 257 s     (stream_unit)
+   real	12m18.704s

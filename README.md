@@ -82,9 +82,9 @@ unit, proves its placed netlist equal to the RTL, runs the early sign-off of bot
 levels, checks the floorplan and scan targets, and shows the bump generator, the flat
 timing script, the port timing script and the hand-off manifest failing on their bad
 cases. Make runs three targets at a time, so that the sign-off command's checks run
-beside synthesis and placement, and the layout steps take four threads each. One
-target at a time, a fresh clone ran .ci/run with an empty HOME in 20 minutes 22
-seconds at commit a81ccde, over the aim of 20 minutes (run record
+beside synthesis and placement, and the layout steps take four threads each. A fresh
+clone ran .ci/run with an empty HOME in 12 minutes 19 seconds at commit 66aeff1, alone
+on the machine; one target at a time it had taken 20 minutes 22 seconds (run record
 runs/t9_bridge_mend.rst, section 6). Other targets:
 
 | Target | What it does |
