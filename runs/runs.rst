@@ -685,6 +685,17 @@ of its own.
      - 0 judged markers
      -
      - w3_release.rst
+   * - D5
+     - c97f3fe
+     - bba_tile
+     - DRC on a fourth window draw of T9 (seed 3), pass; four draws cover 577 of 1,568 windows
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - w3_release.rst
    * - B4
      - c97f3fe
      - both

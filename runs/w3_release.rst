@@ -1,5 +1,5 @@
 .. ============================================================================
-.. w3_release.rst  Release build of layout T9, runs W3a, R2, W3, U10, V10, D4
+.. w3_release.rst  Release build of layout T9 and its runs
 .. ============================================================================
 
 ==================================================================
@@ -151,8 +151,8 @@ too and are not judged.
 make handoff wrote the views of both levels and the PLL with their manifests (release
 notes, section 2).
 
-5 Run D4: Further DRC Draws of Layout T9
-========================================
+5 Runs D4 and D5: Further DRC Draws of Layout T9
+================================================
 
 Runs D1 to D3 drew layout T8. The drc check alone ran on layout T9 with further seeds
 in the working build folder, seed 1 at commit f57d911 and seed 2 at commit 5b5490f, on
@@ -177,6 +177,31 @@ the windows over the default draw of run V10 and the two seeds:
 
 The three draws cover 506 of the top's 1,568 windows. The unit's layout is that of
 runs D1 and D3, whose four draws cover 74 of its 132 windows.
+
+Run D5 drew seed 3 on layout T9 at commit c97f3fe, after the release, in a build
+folder that make final-bba_tile had filled from empty (the top's final netlist byte
+for byte that of run W3). It ran beside the function checks of run B4 and CI:
+
+.. code-block:: text
+
+   signoff run signoff/bba_tile.toml --only drc --seed 3 -j 6 --out build/signoff/drc_top_seed3
+   PASS  drc          3 of 3 items passed, 7258 s
+           note: black boxes with no layout, taken as their LEF pins: bba_pll
+           note: the deck ran on 314 of the die's 1568 windows; --seed draws others
+           note: 163762 markers lie in 20 rules that stock blocks break too, and are not judged
+
+The folders of the earlier draws were not kept on this machine. To count the windows,
+the default draw and seeds 1 and 2 were started again on the same GDS and stopped once
+they had cut their windows, before their deck had run; they judged nothing.
+scripts/drc_windows.py gives the same 506 windows for those three draws as above, and
+with seed 3:
+
+.. code-block:: text
+
+   seed3: 314 windows, 313 distinct
+   union: 577 distinct windows
+
+The four draws cover 577 of the top's 1,568 windows, each with no judged marker.
 
 6 Run PT2 and CI
 ================

@@ -63,7 +63,7 @@ c97f3fe).
 | IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U10 | 5b5490f |
 | IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V10 | 5b5490f |
 | DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U10, D1, D3 | 5b5490f, f552863, 7e452ef |
-| DRC, LVS and routing, top | clean | DRC, LVS and routing pass on layout T9; the default draw and two further draws of 314 windows (seeds 1 and 2) pass, 0 judged markers, and cover 506 of 1,568 windows | V10, D4 | 5b5490f, f57d911 |
+| DRC, LVS and routing, top | clean | DRC, LVS and routing pass on layout T9; the default draw and three further draws of 314 windows (seeds 1 to 3) pass, 0 judged markers, and cover 577 of 1,568 windows | V10, D4, D5 | 5b5490f, f57d911, c97f3fe |
 | Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (make check-scan-shift) | W3 | 5b5490f |
 | No control output unknown after reset | passes | passes (make check-reset-x) | W3 | 5b5490f |
 
@@ -135,7 +135,7 @@ both levels with the unit port budgets, clock insertion and skew across both lev
 the forwarded clock's offset and the core-clock port timing for integration, scan
 shift through every chain, the four-state reset check, the floorplan checks with the
 PLL's routing, the hand-off views of both levels with their manifests, the further
-DRC draws (runs D1 and D3 of the unit, run D4 of the top on layout T9), formal proofs
+DRC draws (runs D1 and D3 of the unit, runs D4 and D5 of the top on layout T9), formal proofs
 for all five surviving mutants (run M2), survivor E in two parts, a testbench case that
 catches survivor A (run B2), and coverage in CI on every landing (commit f65babb).
 signoff/pending is empty.
@@ -158,8 +158,8 @@ state, and B's bound holds for one unit behind its own slice; the sign-off comma
 register pairing is no full proof at either level (3,021 of 25,748 compare points at the
 top and 396 of 11,375 in the unit rest on 20,000 random cycles, runs V10 and U10); the
 DRC deck ran on drawn windows only: four draws of the unit cover 74 of its 132
-windows, and three draws of the top's layout T9 cover 506 of its 1,568 (runs V10 and D4), each with no judged marker, and the other windows are judged
-by no run; the unit's output port groups use up to 3.4 ps (functional) and 6.2 ps
+windows, and four draws of the top's layout T9 cover 577 of its 1,568 (runs V10, D4
+and D5), each with no judged marker, and the other windows are judged by no run; the unit's output port groups use up to 3.4 ps (functional) and 6.2 ps
 (scan) over their 150 ps in the flat run, since the top's wires load them more than
 the unit's 4 fF; the tile's Liberty views carry no arcs for the ports on the
 PLL-generated core clock, for which make port-timing gives integration the figures;
