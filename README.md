@@ -25,9 +25,9 @@ streaming unit ended in SIGNOFF PASS with 29 checks passed (run U10) and the top
 in SIGNOFF PASS with 30 checks passed (run V10), in both modes, and the hand-off views
 of both levels were built with their manifests. signoff/pending is empty. The picture
 is of layout T9. Every figure below comes from a run in [runs/](runs/runs.rst) at the
-commit named. The commits after 5b5490f change run records, documents and the
-testbench's reset trials, whose function checks at both levels pass (run B4 at
-c97f3fe).
+commit named. The commits after 5b5490f change run records, documents, the make
+options of CI and the testbench's reset trials, whose function checks at both levels
+pass (run B4 at c97f3fe).
 
 ## Targets and measured results
 
