@@ -438,7 +438,10 @@ Address    Register          Access  Domain     Fields
 0x008      PLL_STATUS        RO      apb        0 LOCK (synchronized);
                                                 1 CORE_RESET: core domain in reset now
 0x010      PLL_CTRL          RW      ref        0 ENABLE (1); 6:1 MULT (8, the only rated
-                                                value); 8:7 BW (1)
+                                                value); 8:7 BW (1, the only rated value).
+                                                A write that changes a field drops LOCK,
+                                                and the core is held in reset until the
+                                                PLL locks again
 0x100      INGRESS_CTRL      RW      core       15:0 antenna enables (0)
 0x104      INGRESS_APPLIED   RO      core       15:0 enables applied at the last boundary
 0x108      SEGMENT_COUNT     RO      core       segment boundaries with an antenna enabled
