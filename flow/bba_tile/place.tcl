@@ -34,6 +34,17 @@ foreach cell [get_cells -filter "ref_name == $unit_master" *] {
 stitch_top_chains $units $sync_first_stage $scan_stripe
 
 # ----------------------------------------------------------------------------
+# Unit output buffers
+# ----------------------------------------------------------------------------
+
+# The unit keeps 150 ps from its register to an output pin with 4 fF on the
+# pin (integration notes, section 4). The wires to the crossbars and the scan links
+# between units load its output buffers with up to 17 fF, so each output that
+# the top reads drives a buffer of its own beside the pin, after the scan
+# links are made
+buffer_unit_outputs $unit_output_buffer $unit_output_offset
+
+# ----------------------------------------------------------------------------
 # Repair and checks
 # ----------------------------------------------------------------------------
 

@@ -82,6 +82,12 @@ set forwarded_clock_margin 10.0
 set setup_margin       0
 set hold_margin        15
 
+# Each unit output that the top reads drives one buffer of this cell beside
+# its pin, this many microns off the unit's pin edge (section "Unit output
+# buffers" of place.tcl)
+set unit_output_buffer BUFx4_ASAP7_75t_L
+set unit_output_offset 0.6
+
 # ----------------------------------------------------------------------------
 # Routing and filler
 # ----------------------------------------------------------------------------
@@ -115,6 +121,54 @@ proc hold_clock_trunk {} {
   set_dont_touch $names
   set_net_routing -layers $trunk_layers [get_nets $names]
   puts "clock trunk: [llength $buffers] buffers, nets $names"
+}
+
+
+# Puts a buffer beside the pin of every unit output that drives a load at the
+# top, so that the unit's output buffer sees that buffer's input and a short
+# wire rather than the wire to the crossbar. The buffers are held in place
+# and kept from the repair's sizing and removal
+proc buffer_unit_outputs {buffer_cell offset_um} {
+  global unit_master
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set buffers {}
+  set units 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $unit_master} continue
+    incr units
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "unit output [$inst getName]/[[$iterm getMTerm] getName] has no pin shape"
+      }
+      # off the nearer of the unit's north and south edges, away from the unit
+      if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+        set y [expr {[$box yMin] - $offset_um * $dbu}]
+      } else {
+        set y [expr {[$box yMax] + $offset_um * $dbu}]
+      }
+      set buffer [insert_buffer -buffer_cell $buffer_cell -net [$net getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name unit_output -net_name unit_output]
+      lappend buffers [$block findInst [get_full_name $buffer]]
+    }
+  }
+  if {$units != 8 || ![llength $buffers]} {
+    error "unit outputs: $units units and [llength $buffers] buffered outputs"
+  }
+  detailed_placement
+  foreach buffer $buffers {
+    $buffer setPlacementStatus FIRM
+  }
+  set_dont_touch [lmap buffer $buffers {$buffer getName}]
+  puts "unit outputs: [llength $buffers] buffers of $buffer_cell on $units units"
+  return $buffers
 }
 
 file mkdir $report_dir
