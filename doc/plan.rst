@@ -282,11 +282,14 @@ through the sign-off command in twelve runs. Table 5 lists them.
      - random descriptor streams against the model
    * - test=core_reset
      - register accesses cut by core resets of 1 to 20 cycles or begun just after
-       one, then rst_n alone in traffic, with an access in the first cycle after it
-       (R7)
+       one, accesses whose setup phase starts at the second to fourth apb_clk
+       rise after a core reset and is cut by a second one of 1 to 8 cycles, then
+       rst_n alone in traffic, with an access in the first cycle after it (R7)
    * - test=apb_reset
-     - apb_rst_n alone, with changed PLL settings and relock, then both resets
-       together, released in either order (R7)
+     - accesses begun in the first cycle after apb_rst_n and cut in their setup
+       phase by core resets of 1 to 8 cycles, apb_rst_n alone, with changed PLL
+       settings and relock, then both resets together, released in either order
+       (R7)
 
 The unit is tested where it stands. The project's own scripts cover what the sign-off
 command does not measure: the floorplan and scan check (utilization, channels,

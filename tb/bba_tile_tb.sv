@@ -795,7 +795,7 @@ module bba_tile_tb;
   int watchdog_us;
 
   initial begin : watchdog
-    watchdog_us = 200;
+    watchdog_us = 400;
     #1;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     while ($realtime < real'(watchdog_us) * 1000.0)
@@ -2754,6 +2754,152 @@ module bba_tile_tb;
   endtask
 
   // ==========================================================================
+  // Core register access cut by a core reset just after a reset
+  // ==========================================================================
+
+  int restart_trials;
+  int restart_refused;
+  int restart_at_once;
+  int restart_taken;
+
+  // rst_n falls offset_ns after apb_psel rises, stays low over width rising
+  // edges of core_clk_out and rises at the next fall
+  task automatic setup_reset_pulse(real offset_ns, int width);
+    @(posedge apb_psel);
+    #(offset_ns);
+    rst_n = 1'b0;
+    repeat (width) @(posedge core_clk_out);
+    @(negedge core_clk_out);
+    rst_n = 1'b1;
+  endtask
+
+  // The first reset is apb_rst_n for 4 APB cycles (case A) or rst_n for 40
+  // core cycles (case B). apb_psel rises at the apb_clk fall after the given
+  // rise of apb_clk that follows the first reset's release.
+  task automatic restart_access(string name, bit apb_first, int rises, bit write, int offset_tenths, int width);
+    logic [11:0] address;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    bit landed;
+    int resets;
+    int waits;
+    string what;
+    string access;
+
+    address = write ? REG_INGRESS_CTRL : REG_RING_CFG;
+    access = "RING_CFG[0] read";
+    if (write)
+      access = "INGRESS_CTRL write";
+    what = $sformatf("%s, %s, rst_n low over %0d core cycles from %0d.%0d ns after apb_psel rose", name, access,
+                     width, offset_tenths / 10, offset_tenths % 10);
+    if (!write)
+      reg_write(REG_RING_CFG, RING_CFG_PROGRAMMED);
+    resets = core_resets;
+
+    // first reset
+    if (apb_first) begin
+      @(negedge apb_clk);
+      apb_rst_n = 1'b0;
+      repeat (4) @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+    end else begin
+      @(negedge core_clk_out);
+      rst_n = 1'b0;
+      repeat (40) @(negedge core_clk_out);
+      rst_n = 1'b1;
+    end
+    repeat (rises) @(posedge apb_clk);
+
+    fork
+      apb_transfer(write, address, 32'h0000_00ff, rdata, slverr, done);
+      setup_reset_pulse(real'(offset_tenths) / 10.0, width);
+    join
+    waits = apb_last_waits;
+
+    register_checks++;
+    if (!done)
+      fail({what, ": no apb_pready"});
+    else if (!slverr) begin
+      if (write)
+        fail({what, ": ended without apb_pslverr"});
+      else
+        fail($sformatf("%s: ended without apb_pslverr, read %h", what, rdata));
+    end else if (!write && rdata != 0)
+      fail($sformatf("%s: refused read returned %h, not 0", what, rdata));
+
+    // never carried out, also behind an apb_pslverr
+    wait_core_status(what);
+    if (core_resets - resets != (apb_first ? 1 : 2))
+      fail($sformatf("%s: ingress_tready fell %0d times, not %0d", what, core_resets - resets, apb_first ? 1 : 2));
+    reg_read(REG_INGRESS_CTRL, value);
+    register_checks++;
+    landed = (value == 32'h0000_00ff);
+    if (value != 0)
+      fail($sformatf("%s: INGRESS_CTRL after the reset read %h, not 0", what, value));
+    if (!write)
+      reg_expect(REG_RING_CFG, RING_CFG_RESET, 32'hffff_ffff, {what, ": RING_CFG[0] after the reset"});
+    reg_expect(REG_RESET_STATUS, apb_first ? 32'h5 : 32'h1, 32'h7, {what, ": RESET_STATUS after the reset"});
+    reg_write(REG_RESET_STATUS, 32'h7);
+
+    restart_trials++;
+    if (done && slverr && !landed) begin
+      restart_refused++;
+      if (waits == 0)
+        restart_at_once++;
+    end else if (done && (!slverr || landed))
+      restart_taken++;
+  endtask
+
+  // pulse offsets from 0.3 ns, step tenths of a ns apart, over the setup phase
+  task automatic restart_sweep(string name, bit apb_first, int rises, int step);
+    restart_trials = 0;
+    restart_refused = 0;
+    restart_at_once = 0;
+    restart_taken = 0;
+    for (int width = 1; width <= 8; width++)
+      for (int offset = 3; offset < 100; offset += step) begin
+        restart_access(name, apb_first, rises, 1'b1, offset, width);
+        restart_access(name, apb_first, rises, 1'b0, offset, width);
+      end
+    info($sformatf("%s: %s: %0d trials, %0d refused (%0d of them with no wait state), %0d carried out", test_name,
+                   name, restart_trials, restart_refused, restart_at_once, restart_taken));
+  endtask
+
+  // Case A: setup phase in the first APB cycle after an APB reset
+  task automatic run_apb_restart_cut();
+    info("apb_reset: core register accesses just after apb_rst_n, cut by a short core reset");
+    ingress_hold();
+    reset_track = 1'b1;
+    probe = null;
+    reg_expect(REG_INGRESS_CTRL, 32'h0, 32'hffff_ffff, "INGRESS_CTRL before the accesses after apb_rst_n");
+    restart_sweep("case A, after apb_rst_n", 1'b1, 2, 10);
+    reset_track = 1'b0;
+    core_resets = 0;
+    check_errors("after the accesses after apb_rst_n");
+    check_table("after the accesses after apb_rst_n");
+  endtask
+
+  // Case B: setup phase from the third apb_clk rise after a core reset, and
+  // one APB cycle either side of it. The APB side sees the core leave reset
+  // only at about the fourth rise, so the later start is swept as densely.
+  task automatic run_core_restart_cut();
+    info("core_reset: core register accesses just after rst_n, cut by a second short core reset");
+    ingress_hold();
+    reset_track = 1'b1;
+    probe = null;
+    reg_expect(REG_INGRESS_CTRL, 32'h0, 32'hffff_ffff, "INGRESS_CTRL before the accesses after rst_n");
+    restart_sweep("case B, setup phase from apb_clk rise 3 after rst_n", 1'b0, 3, 10);
+    restart_sweep("case B, setup phase from apb_clk rise 2 after rst_n", 1'b0, 2, 20);
+    restart_sweep("case B, setup phase from apb_clk rise 4 after rst_n", 1'b0, 4, 10);
+    reset_track = 1'b0;
+    core_resets = 0;
+    check_errors("after the accesses after rst_n");
+    check_table("after the accesses after rst_n");
+  endtask
+
+  // ==========================================================================
   // Run: core_reset
   // ==========================================================================
 
@@ -2763,6 +2909,7 @@ module bba_tile_tb;
 
     data_mode = 0;
     run_cut_access();
+    run_core_restart_cut();
     pll_relock(pll_ctrl_changed, "PLL_CTRL away from its defaults");
     reset_setup();
     reset_traffic(0, 1);
@@ -2929,6 +3076,7 @@ module bba_tile_tb;
     int pattern_full[$];
 
     data_mode = 0;
+    run_apb_restart_cut();
     pattern_range(pattern_full, 0, 16);
     reset_setup();
     reset_traffic(0, 1);
