@@ -7,7 +7,8 @@ module apb_core_port (
   input  logic        rst_n,
 
   input  logic        request,
-  input  logic        core_down,
+  output logic        down_req,
+  input  logic        down_ack,
   input  logic        hold_write,
   input  logic [11:0] hold_addr,
   input  logic [31:0] hold_wdata,
@@ -25,7 +26,8 @@ module apb_core_port (
 );
 
   logic        request_seen;
-  logic        core_down_seen;
+  logic        down_ack_seen;
+  logic        down_req_q;
   logic        refuse_q;
   logic        start;
   logic        busy_q;
@@ -44,26 +46,36 @@ module apb_core_port (
     .q   (request_seen)
   );
 
-  sync_bit u_core_down_sync (
+  sync_bit u_down_ack_sync (
     .clk (clk),
-    .d   (core_down),
-    .q   (core_down_seen)
+    .d   (down_ack),
+    .q   (down_ack_seen)
   );
 
   assign start = request_seen & ~ack_q & ~busy_q & ~refuse_q;
 
-  // In reset, and after it until the bridge has seen it, the acknowledge follows the
-  // request with an error. A request raised before a core reset, even one that arrives
-  // after a short reset, therefore ends with an error and is never carried out.
+  // From a core reset until the bridge has acknowledged it, every request is
+  // acknowledged at once with an error. The port tells the bridge of the reset with
+  // down_req, a four-phase handshake: down_req rises, in reset or after it, only once
+  // down_ack is seen low, and falls only once down_ack is seen high, with the reset
+  // over and no request pending. The bridge acknowledges only with no core access in
+  // flight, having ended any with an error, and starts none while it sees down_req
+  // high. Each acknowledge answers a down_req raised since the port's refusal began,
+  // so a request raised before a core reset of any width, and still pending at it,
+  // ends with an error and is never carried out after the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       reg_req_q <= 1'b0;
       refuse_q <= 1'b1;
+      down_req_q <= down_req_q | ~down_ack_seen;
       ack_q <= request_seen;
     end else if (refuse_q) begin
       ack_q <= request_seen;
-      if (core_down_seen & ~request_seen) begin
+      if (~down_req_q) begin
+        down_req_q <= ~down_ack_seen;
+      end else if (down_ack_seen & ~request_seen) begin
+        down_req_q <= 1'b0;
         refuse_q <= 1'b0;
       end
     end else begin
@@ -104,6 +116,7 @@ module apb_core_port (
   assign reg_write = reg_write_q;
   assign reg_addr = reg_addr_q;
   assign reg_wdata = reg_wdata_q;
+  assign down_req = down_req_q;
   assign ack = ack_q;
   assign rsp_rdata = rsp_rdata_q;
   assign rsp_err = rsp_err_q;
@@ -127,5 +140,8 @@ module apb_core_port (
 
   // exactly one acknowledge per request, possibly in the cycle of reg_req
   assert property (@(posedge clk) disable iff (!checks_on) reg_ack |-> busy_q);
+
+  // down_req is low whenever requests are carried out
+  assert property (@(posedge clk) disable iff (!checks_on) !refuse_q |-> !down_req_q);
 
 endmodule

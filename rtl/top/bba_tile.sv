@@ -57,7 +57,8 @@ module bba_tile (
   logic [11:0]       hold_addr;
   logic [31:0]       hold_wdata;
   logic              core_request;
-  logic              core_down;
+  logic              core_down_req;
+  logic              core_down_ack;
   logic              core_ack;
   logic [31:0]       core_rsp_rdata;
   logic              core_rsp_err;
@@ -188,7 +189,8 @@ module bba_tile (
     .hold_addr        (hold_addr),
     .hold_wdata       (hold_wdata),
     .core_request     (core_request),
-    .core_down        (core_down),
+    .core_down_req    (core_down_req),
+    .core_down_ack    (core_down_ack),
     .core_ack         (core_ack),
     .core_rsp_rdata   (core_rsp_rdata),
     .core_rsp_err     (core_rsp_err),
@@ -201,7 +203,8 @@ module bba_tile (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .request    (core_request),
-    .core_down  (core_down),
+    .down_req   (core_down_req),
+    .down_ack   (core_down_ack),
     .hold_write (hold_write),
     .hold_addr  (hold_addr),
     .hold_wdata (hold_wdata),
