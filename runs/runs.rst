@@ -707,6 +707,72 @@ of its own.
      -
      -
      - t9_bridge_mend.rst
+   * - B5
+     - b840bb8
+     - bba_tile
+     - bench with cases A and B: test=apb_reset and test=core_reset fail on the RTL of release 1.1 (8 FAIL lines each); on 87e2a83 and T10 bench, coverage (99.5% lines, 98.8% branches), mutants (29 of 30) and gate-level runs (24 of 24) pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - t10_reset_handshake.rst
+   * - T10
+     - 87e2a83
+     - bba_tile
+     - GDS, ECO, with the reset handshake and a buffer at each unit output (7db0f69)
+     - +24.8 (flow)
+     - 0
+     - +11.9 (flow, FF)
+     - 0
+     - 0 router markers
+     - 91,165 placed, 72%
+     - t10_reset_handshake.rst
+   * - F10
+     - 87e2a83
+     - both
+     - flat timing and own checks on T10: every unit port budget met (write requests +12.6, scan outputs +7.0 ps), insertion 482.6 ps, skew 63.7 ps, unit pins 10.4 ps
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - t10_reset_handshake.rst
+   * - PT3
+     - 87e2a83
+     - bba_tile
+     - forwarded clock and port timing on T10
+     -
+     -
+     -
+     -
+     -
+     -
+     - t10_reset_handshake.rst
+   * - R3
+     - 87e2a83
+     - bba_tile
+     - partial run with --record on T10: size, placement, routing, power, slack, exceptions, constrained, clocks, electrical pass
+     - +21.3
+     - 0
+     - +11.1
+     -
+     -
+     - 56,856 synthesized
+     - t10_reset_handshake.rst
+   * - D6
+     - 87e2a83
+     - bba_tile
+     - DRC on two window draws of T10 (seeds 1 and 2), pass; 426 of 1,568 windows
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - t10_reset_handshake.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
