@@ -428,7 +428,7 @@ Each chain is therefore about 5,760 flops long, 58 us of shift at 100 MHz.
 A synchronizer's first stage must drive nothing but its second stage. Where both stages
 of a two-stage synchronizer (sync_bit, stage1 and stage2) are scan flops, the second is
 moved right behind the first on the chain, so the first stage's output goes only to its
-second stage and no chain ends on it. Six synchronizers are so paired at the top, and
+second stage and no chain ends on it. Eight synchronizers are so paired at the top, and
 the unit has none.
 
 The reset synchronizers' flops reset asynchronously (DFFASRHQNx1), which has no scan

@@ -64,11 +64,11 @@ The ingress, egress and descriptor ports are timed on core_clk, which the tile's
 PLL makes from ref_clk. Neighbouring logic must be clocked from core_clk_out, the
 forwarded core clock, and balanced to it. The port budgets count from the mean arrival
 of core_clk at the tile's registers. Table 2 gives the offset of core_clk_out from
-that mean on the routed layout T9, in functional mode, with the early and late arrivals
+that mean on the routed layout T10, in functional mode, with the early and late arrivals
 of the port taken about their midpoint, as make forwarded-clock reports it. A negative
 offset means that core_clk_out leaves ahead of the mean.
 
-.. list-table:: Table 2. Forwarded clock against the register mean (layout T9)
+.. list-table:: Table 2. Forwarded clock against the register mean (layout T10, run PT3)
    :header-rows: 1
 
    * - Corner
@@ -76,29 +76,28 @@ offset means that core_clk_out leaves ahead of the mean.
      - core_clk_out, early to late
      - Offset
    * - SS
-     - 419.8 ps
-     - 358.0 to 408.1 ps
-     - -36.7 ps
+     - 429.7 ps
+     - 381.0 to 435.6 ps
+     - -21.4 ps
    * - FF
-     - 259.6 ps
-     - 219.7 to 249.6 ps
-     - -25.0 ps
+     - 264.9 ps
+     - 234.0 to 266.4 ps
+     - -14.7 ps
 
-Times count from the PLL's output pin. The falling edge of core_clk_out keeps 64.9 ps
+Times count from the PLL's output pin. The falling edge of core_clk_out keeps 34.1 ps
 of slack at SS against its check at the next rising edge.
 
 make port-timing reads the routed top's netlist and SPEF with the unit's timing view
 of the same corner, one corner a session in functional mode, and gives the timing of
 each core-clock port group at the tile's pins against the edge of core_clk_out at its
-pin. It reads core_clk_out at 358.0 to 408.3 ps (SS) and 219.6 to 249.6 ps (FF), within
+pin. It reads core_clk_out at 381.1 to 435.8 ps (SS) and 233.9 to 266.4 ps (FF), within
 0.2 ps of Table 2, which the layout tool's own timer reads. For each figure the edge of
 core_clk_out that is worse for it is taken, so that the port's own early-late spread
 is included: the late edge for an input's latest arrival and for an output's earliest
 change, the early edge for an input's hold and an output's latest arrival. Table 3
-gives the figures of run PT2 on layout T9 (commit f65babb, whose DEF and SPEF the
-release build rebuilt byte for byte).
+gives the figures of run PT3 on layout T10.
 
-.. list-table:: Table 3. Core-clock ports against core_clk_out (run PT2)
+.. list-table:: Table 3. Core-clock ports against core_clk_out (run PT3)
    :header-rows: 1
 
    * - Group
@@ -109,56 +108,56 @@ release build rebuilt byte for byte).
    * - ingress_tdata, tvalid, tlast, tuser
      - 70 in
      - latest arrival / must hold until
-     - 547.9 / -134.2 ps
-     - 772.7 / -56.8 ps
+     - 515.3 / -143.9 ps
+     - 754.3 / -64.7 ps
    * - ingress_tready
      - 1 out
      - stable from / changes after
-     - 556.9 / 367.9 ps
-     - 297.9 / 195.6 ps
+     - 521.9 / 325.9 ps
+     - 295.2 / 185.1 ps
    * - egress_tdata, tvalid, tlast, tuser
      - 74 out
      - stable from / changes after
-     - 547.4 / 208.5 ps
-     - 301.1 / 109.7 ps
+     - 499.3 / 200.8 ps
+     - 295.8 / 100.0 ps
    * - egress_tready
      - 1 in
      - latest arrival / must hold until
-     - 517.2 / -83.0 ps
-     - 739.2 / -31.3 ps
+     - 479.9 / -138.7 ps
+     - 695.8 / -62.1 ps
    * - desc_data, desc_valid
      - 65 in
      - latest arrival / must hold until
-     - 602.8 / -52.4 ps
-     - 769.0 / -23.6 ps
+     - 561.8 / -55.9 ps
+     - 739.9 / -28.9 ps
    * - desc_ready
      - 1 out
      - stable from / changes after
-     - 452.7 / 272.7 ps
-     - 250.1 / 150.5 ps
+     - 452.1 / 249.2 ps
+     - 245.5 / 133.7 ps
 
 A negative hold time means that the input may change before the edge of core_clk_out
 at the tile's pin. Every group keeps positive slack on both checks inside the tile
-(setup at least 48.8 ps at SS, hold at least 45.1 ps at FF, both on desc).
+(setup at least 24.7 ps at SS, hold at least 40.6 ps at FF, both on desc).
 
 A neighbour clocked from core_clk_out and balanced to it launches and captures on the
 edge of core_clk_out at the tile's pin. At SS, with 30 ps of uncertainty taken from
 each cycle of 1017.25 ps, the budgets are met as follows:
 
 - ingress: a source that delivers within its 360 ps arrives by 360 ps, and the tile
-  takes data up to 547.9 ps, which leaves 187.9 ps. Any clock-to-output delay meets
-  the hold time of -134.2 ps. ingress_tready is stable 556.9 ps after the edge, which
-  leaves 1017.25 - 30 - 556.9 = 430.4 ps for the source's wire and setup against its
+  takes data up to 515.3 ps, which leaves 155.3 ps. Any clock-to-output delay meets
+  the hold time of -143.9 ps. ingress_tready is stable 521.9 ps after the edge, which
+  leaves 1017.25 - 30 - 521.9 = 465.4 ps for the source's wire and setup against its
   360 ps.
-- egress: the tile's egress outputs are stable 547.4 ps after the edge, which leaves
-  1017.25 - 30 - 547.4 = 439.9 ps against the receiver's 400 ps, and they change no
-  earlier than 208.5 ps after the edge (109.7 ps at FF), which covers the receiver's
-  hold time. egress_tready may arrive up to 517.2 ps against its 400 ps.
-- descriptors: data and desc_valid may arrive up to 602.8 ps against the budget of
-  510 ps, and desc_ready is stable after 452.7 ps, which leaves 534.6 ps against 510.
+- egress: the tile's egress outputs are stable 499.3 ps after the edge, which leaves
+  1017.25 - 30 - 499.3 = 488.0 ps against the receiver's 400 ps, and they change no
+  earlier than 200.8 ps after the edge (100.0 ps at FF), which covers the receiver's
+  hold time. egress_tready may arrive up to 479.9 ps against its 400 ps.
+- descriptors: data and desc_valid may arrive up to 561.8 ps against the budget of
+  510 ps, and desc_ready is stable after 452.1 ps, which leaves 535.2 ps against 510.
 
-The least margin of each interface is thus 70.4 ps (ingress_tready), 39.9 ps (egress
-outputs) and 24.6 ps (desc_ready) at SS.
+The least margin of each interface is thus 105.4 ps (ingress_tready), 79.9 ps
+(egress_tready) and 25.2 ps (desc_ready) at SS.
 
 The script fails on a group that matches no port, on a port that is no input or output
 as its group says, and on a port without a timed check at the corner. Its failing
@@ -186,8 +185,8 @@ in the top's cycle. The unit keeps 200 ps from an input pin to its register and 
 from its register to an output pin; the derivation is in the constraints note,
 Baseband Accelerator Tile: Constraints.
 
-Table 4 gives what each port group keeps of its budget in the flat run of the release
-build (run W3) on the final layouts, the worst pin of the eight units. The budgets
+Table 4 gives what each port group keeps of its budget in the flat run on the final
+layouts (run F10, layout T10), the worst pin of the eight units. The budgets
 count from the mean arrival of
 core_clk (test_clk for scan) at the unit's own flops, with the 30 ps setup uncertainty
 inside the unit's share, as the unit's constraints count them. The flat netlist has no
@@ -196,7 +195,7 @@ input for an input port, its output for an output port. The hold column is the h
 slack of the paths through those pins. Setup budgets are judged at SS and given at FF
 for reference.
 
-.. list-table:: Table 4. Unit port budgets in the flat run (run W3, worst of eight units)
+.. list-table:: Table 4. Unit port budgets in the flat run (run F10, worst of eight units)
    :header-rows: 1
 
    * - Group
@@ -209,111 +208,111 @@ for reference.
    * - task_valid, task_data
      - 130 in
      - 200 ps
-     - +32.5 ps
-     - +117.8 ps
-     - +119.2 ps
-     - +48.2 ps
+     - +31.7 ps
+     - +118.2 ps
+     - +111.2 ps
+     - +49.2 ps
    * - task_ready
      - 1 out
      - 150 ps
-     - +13.6 ps
-     - +74.2 ps
-     - +181.2 ps
-     - +92.0 ps
+     - +29.0 ps
+     - +80.2 ps
+     - +231.7 ps
+     - +115.6 ps
    * - done_ready
      - 1 in
      - 200 ps
-     - +14.2 ps
-     - +106.7 ps
-     - +276.7 ps
-     - +129.6 ps
+     - +13.4 ps
+     - +108.4 ps
+     - +250.1 ps
+     - +119.0 ps
    * - done_valid, done_task
      - 2 out
      - 150 ps
-     - +7.1 ps
-     - +69.6 ps
-     - +66.6 ps
-     - +31.4 ps
+     - +26.0 ps
+     - +77.5 ps
+     - +73.7 ps
+     - +33.1 ps
    * - rd_req_valid, bank, addr
      - 14 out
      - 150 ps
-     - -0.7 ps
-     - +67.6 ps
-     - +78.4 ps
-     - +36.1 ps
+     - +15.1 ps
+     - +71.8 ps
+     - +80.5 ps
+     - +40.9 ps
    * - rd_req_ready
      - 1 in
      - 200 ps
-     - +23.6 ps
-     - +108.3 ps
-     - +258.7 ps
-     - +120.7 ps
+     - +21.9 ps
+     - +104.7 ps
+     - +225.9 ps
+     - +105.1 ps
    * - rd_rsp_valid, rd_rsp_data
      - 65 in
      - 200 ps
-     - +37.6 ps
-     - +118.5 ps
-     - +108.6 ps
-     - +43.9 ps
+     - +30.9 ps
+     - +117.0 ps
+     - +115.4 ps
+     - +45.2 ps
    * - wr_req_valid, bank, addr, data, slot
      - 79 out
      - 150 ps
-     - -3.4 ps
-     - +67.9 ps
-     - +52.7 ps
-     - +27.8 ps
+     - +12.6 ps
+     - +74.9 ps
+     - +49.9 ps
+     - +24.6 ps
    * - wr_req_ready
      - 1 in
      - 200 ps
-     - +20.5 ps
-     - +101.1 ps
-     - +270.5 ps
-     - +128.0 ps
+     - +19.2 ps
+     - +100.5 ps
+     - +278.9 ps
+     - +130.6 ps
    * - wr_ack
      - 2 in
      - 200 ps
-     - +18.6 ps
-     - +111.7 ps
-     - +179.8 ps
-     - +76.0 ps
+     - +22.7 ps
+     - +112.9 ps
+     - +166.1 ps
+     - +66.1 ps
    * - bank_rd_valid, addr; bank_wr_valid, addr, data
      - 86 in
      - 200 ps
-     - +16.0 ps
-     - +112.6 ps
-     - +115.0 ps
-     - +40.5 ps
+     - +17.2 ps
+     - +112.7 ps
+     - +124.9 ps
+     - +43.9 ps
    * - bank_rd_rsp_data
      - 64 out
      - 150 ps
-     - -0.7 ps
-     - +72.4 ps
-     - +58.4 ps
-     - +30.9 ps
+     - +16.3 ps
+     - +79.1 ps
+     - +54.8 ps
+     - +26.1 ps
    * - scan_in (shift)
      - 4 in
      - 200 ps
-     - +66.8 ps
-     - +139.4 ps
-     - +145.2 ps
-     - +54.0 ps
+     - +63.5 ps
+     - +139.8 ps
+     - +164.2 ps
+     - +64.3 ps
    * - scan_out (shift)
      - 4 out
      - 150 ps
-     - -6.2 ps
-     - +62.9 ps
-     - +145.2 ps
-     - +68.4 ps
+     - +7.0 ps
+     - +66.9 ps
+     - +169.6 ps
+     - +80.2 ps
 
-The output groups keep the least. The unit was signed off against a load of 4 fF on
-each output, and the top's wires to the crossbar load its output buffers more, so the
-read and write requests and the bank read data use up to 3.4 ps more than the 150 ps
-at SS, and the scan outputs up to 6.2 ps more in shift mode. Setup and hold across both levels
-still pass in the same run (setup +22.2 ps at SS, hold +7.1 ps at FF), so the overrun is
-taken from the top's share of the cycle, which has slack to spare. bank_rd_rsp_valid
+Every group keeps its budget. The unit was signed off against a load of 4 fF on each
+output. The top drives the wires to the crossbars and the scan links between units
+from a buffer of its own beside each unit output pin, so that pin sees that buffer's
+input and a wire of a few microns. The scan outputs keep the least, 7.0 ps in shift
+mode, and the write requests 12.6 ps at SS. Setup and hold across both levels pass in
+the same run (setup +22.2 ps at SS, hold +7.1 ps at FF). bank_rd_rsp_valid
 is not read by the top, which follows its own tag of each granted read, so it has no
 timed path and is left out of the bank group.
 
-The clock reaches the unit clock pins from 267.0 to 281.5 ps at SS and from 169.0 to
-178.7 ps at FF after the PLL's output pin, a spread of 14.5 and 9.7 ps against the 25 ps
-allowed (run W3).
+The clock reaches the unit clock pins from 265.4 to 275.7 ps at SS and from 166.8 to
+175.5 ps at FF after the PLL's output pin, a spread of 10.4 and 8.6 ps against the 25 ps
+allowed (run F10).

@@ -335,3 +335,11 @@ test=apb_reset (commit 32c51f3): a core register access cut by a short core rese
 carried out after it, and a core reset released inside an APB reset left
 RESET_STATUS.CORE clear. It changes the top level alone, so the unit's netlist and
 layout are unchanged, and the top was laid out again (layout T9).
+
+A third change, at commit 87e2a83, replaces the level by which the bridge told the core
+end of the handshake that it had seen a core reset with a four-phase handshake of its
+own. Its reason is the failing cases of runs test=apb_reset and test=core_reset
+(commit b840bb8): a write cut in its setup phase by a short core reset was carried out
+after it when the APB domain had just left its own reset, or had just seen an earlier
+core reset end. It changes the top level alone, and the top was laid out again
+(layout T10).

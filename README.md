@@ -10,51 +10,51 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-The design is **signed off** at both levels, and this is release 1.1, commit 5b5490f.
-It mends the APB bridge of release 1.0 (commit b2d4e8d): a core register access cut by
-a short core reset now ends with an error and is never carried out after the reset,
-and RESET_STATUS.CORE records a core reset released inside an APB reset (interface
-specification, sections 8.1 and 8.2; run record runs/t9_bridge_mend.rst). The top was
-laid out again from the mended RTL (layout T9); the unit's layout is unchanged. One
-make signoff from a clean checkout at 5b5490f, into an empty build folder (run W3),
-rebuilt both levels to GDS at full size, passed every own check on the final layouts
-(flat timing across both levels, scan shift through every chain, the four-state reset
-check, the floorplan and PLL routing checks, the Vt share and the forwarded clock),
-and then ran the sign-off command whole at the release bars, one level at a time: the
-streaming unit ended in SIGNOFF PASS with 29 checks passed (run U10) and the top level
-in SIGNOFF PASS with 30 checks passed (run V10), in both modes, and the hand-off views
-of both levels were built with their manifests. signoff/pending is empty. The picture
-is of layout T9. Every figure below comes from a run in [runs/](runs/runs.rst) at the
-commit named. The commits after 5b5490f change run records, documents, the make
-options of CI and the testbench's reset trials, whose function checks at both levels
-pass (run B4 at c97f3fe).
+Release 1.1 (commit 5b5490f) is **signed off** at both levels: one make signoff from a
+clean checkout (run W3) ended in SIGNOFF PASS for the streaming unit (run U10, 29
+checks) and the top level (run V10, 30 checks), in both modes, after every own check
+passed. Release 1.1 left two faults open, which the commits since mend. A core register
+access cut in its setup phase by a short core reset was still carried out after it
+when the APB domain had just left its own reset or had just seen an earlier core reset
+end; commit 87e2a83 gives the bridge and the core port a four-phase reset handshake,
+and the cases of commit b840bb8, which fail on release 1.1, pass on it. The unit's
+output port groups overran their 150 ps budget in the flat run by up to 3.4 ps;
+commit 7db0f69 buffers each unit output at its pin in the top's flow. The top was laid
+out again (layout T10; the unit's layout is unchanged), and flat timing on it meets
+every unit port budget (run F10). On T10 the partial runs R3 (size, placement,
+routing, power, slack, exceptions, constrained, clocks, electrical, with the record
+renewed), B5 (bench, coverage, mutants, gate-level) and D6 (two DRC draws) pass, and so
+do the own checks. The whole sign-off of this design, one make signoff from a clean
+checkout, is not yet run, so it is not signed off: the rows of the targets table name
+the run and commit of each figure, those of layout T9 and release 1.1 among them. The picture is of layout T10. Every figure below comes
+from a run in [runs/](runs/runs.rst) at the commit named.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U10 | 5b5490f |
-| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run | V10 | 5b5490f |
+| Sign-off, bba_tile | SIGNOFF PASS | release 1.1, layout T9: SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run; layout T10: not yet run whole (partial runs R3, B5 and D6 pass) | V10 | 5b5490f |
 | Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U10 | 5b5490f |
-| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +49.4 ps, hold +12.6 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V10 | 5b5490f |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W3 | 5b5490f |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 469.5 ps (SS), 290.2 ps (FF) | W3 | 5b5490f |
-| Clock skew across both levels | at most 100 ps | 50.7 ps (SS), 29.1 ps (FF) at flops and SRAMs | W3 | 5b5490f |
-| Spread at the unit clock pins | 25 ps | 14.5 ps (SS), 9.7 ps (FF) | W3 | 5b5490f |
-| Unit port budgets in the flat run | 200 ps in, 150 ps out | inputs keep 14.2 ps or more at SS; the request and bank read outputs overrun by up to 3.4 ps, and the scan outputs by 6.2 ps in shift mode, at SS; flat timing still passes (Integration, section 4) | W3 | 5b5490f |
-| Forwarded clock core_clk_out | offset stated for integration | -36.7 ps (SS) and -25.0 ps (FF) from the register mean, 64.9 ps slack on its check at SS (make forwarded-clock) | W3 | 5b5490f |
-| Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 70.4, 39.9 and 24.6 ps to spare at SS (make port-timing, Integration, section 2) | PT2 | f65babb |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | layout T10: setup +21.3 ps, hold +11.1 ps (partial run R3, SS/TT/FF, both modes; the units by their views); layout T9: +49.4 and +12.6 ps (V10) | R3, V10 | 87e2a83, 5b5490f |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing, layout T10) | F10 | 87e2a83 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 482.6 ps (SS), 295.3 ps (FF) | F10 | 87e2a83 |
+| Clock skew across both levels | at most 100 ps | 63.7 ps (SS), 34.5 ps (FF) at flops and SRAMs | F10 | 87e2a83 |
+| Spread at the unit clock pins | 25 ps | 10.4 ps (SS), 8.6 ps (FF) | F10 | 87e2a83 |
+| Unit port budgets in the flat run | 200 ps in, 150 ps out | every group within its budget: inputs keep 13.4 ps or more and outputs 12.6 ps or more at SS, scan outputs 7.0 ps in shift mode (Integration, section 4) | F10 | 87e2a83 |
+| Forwarded clock core_clk_out | offset stated for integration | -21.4 ps (SS) and -14.7 ps (FF) from the register mean, 34.1 ps slack on its check at SS (make forwarded-clock) | PT3 | 87e2a83 |
+| Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 105.4, 79.9 and 25.2 ps to spare at SS (make port-timing, Integration, section 2) | PT3 | 87e2a83 |
 | MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U10, V10 | 5b5490f |
-| Testbench | every run passes | 12 of 12 runs pass, with the reset cases of runs B3 and B4; gate-level runs 24 of 24 | B4 | c97f3fe |
-| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile); 99.1% and 98.2% (unit) | B4 | c97f3fe |
+| Testbench | every run passes | 12 of 12 runs pass, with the reset cases of runs B3, B4 and B5 (cases A and B fail on release 1.1); gate-level runs 24 of 24 on layout T10 | B5 | 87e2a83 |
+| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile, run B5); 99.1% and 98.2% (unit, run B4 at c97f3fe; the unit's RTL is unchanged) | B5, B4 | 87e2a83, c97f3fe |
 | Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U10, B4, M2 | 5b5490f, c97f3fe, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V10, B4, M2 | 5b5490f, c97f3fe, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20 (run B5); survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | B5, M2 | 87e2a83, 103e5c2 |
 | Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U10 | 5b5490f |
 | Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,384 logic cells (buffers and ties aside) | V10 | 5b5490f |
-| Routed cells, whole tile | about 226,000 (first estimate) | 216,744: 8 x 15,804 in the units and 90,312 at the top (flow summaries, fill and taps aside) | W3 | 5b5490f |
+| Routed cells, whole tile | about 226,000 (first estimate) | 217,597: 8 x 15,804 in the units and 91,165 at the top (flow summaries of layout T10, fill and taps aside) | T10 | 87e2a83 |
 | Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U10 | 5b5490f |
 | Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V10 | 5b5490f |
-| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 6.0% of 90,312 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W3 | 5b5490f |
+| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells (W3), top 6.3% of 91,165 on layout T10 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W3, T10 | 5b5490f, 87e2a83 |
 | Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W3 | 5b5490f |
 | Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W3 | 5b5490f |
 | Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W3 | 5b5490f |
@@ -63,9 +63,9 @@ pass (run B4 at c97f3fe).
 | IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U10 | 5b5490f |
 | IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V10 | 5b5490f |
 | DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U10, D1, D3 | 5b5490f, f552863, 7e452ef |
-| DRC, LVS and routing, top | clean | DRC, LVS and routing pass on layout T9; the default draw and three further draws of 314 windows (seeds 1 to 3) pass, 0 judged markers, and cover 577 of 1,568 windows | V10, D4, D5 | 5b5490f, f57d911, c97f3fe |
-| Scan shift through every chain | passes | 4 unit chains and 8 top chains pass (make check-scan-shift) | W3 | 5b5490f |
-| No control output unknown after reset | passes | passes (make check-reset-x) | W3 | 5b5490f |
+| DRC, LVS and routing, top | clean | layout T10: routing passes (run R3), two draws of 314 windows (seeds 1 and 2) pass with 0 judged markers and cover 426 of 1,568 windows; LVS and the default draw not yet run on T10. Layout T9: DRC, LVS and routing pass, four draws cover 577 windows | R3, D6, V10, D4, D5 | 87e2a83, 5b5490f, f57d911, c97f3fe |
+| Scan shift through every chain | passes | 8 top chains pass on layout T10 (make check-scan-shift-tile); 4 unit chains (run W3) | F10, W3 | 87e2a83, 5b5490f |
+| No control output unknown after reset | passes | passes (make check-reset-x) | F10 | 87e2a83 |
 
 ## Use
 
@@ -119,13 +119,16 @@ runs/t9_bridge_mend.rst, section 6). Other targets:
 
 ## Closed and open
 
-The RTL is frozen at commit d2624e6 (Plan, section 8). Two changes have been made since.
+The RTL is frozen at commit d2624e6 (Plan, section 8). Three changes have been made since.
 Commit 81a1148 touches assertions alone and leaves both synthesized netlists
 byte-identical; its reason is run V2's gate-level failure. Commit b90e9e2 mends the APB
 bridge and the core end of its register handshake; its reason is the failing reset
-cases of commit 32c51f3 (run B3), and the top was laid out again (layout T9). The hold
-ECO stage of the top's flow (flow/bba_tile/eco.tcl) is part of the flow and ran on T9
-as on T8; no earlier ECO or metal change is left outside it.
+cases of commit 32c51f3 (run B3), and the top was laid out again (layout T9). Commit
+87e2a83 replaces the level by which the bridge told the core port that it had seen a
+core reset with a four-phase reset handshake; its reason is the failing cases of commit
+b840bb8, and the top was laid out again (layout T10). The hold ECO stage of the top's
+flow (flow/bba_tile/eco.tcl) is part of the flow and ran on T10 as on T9; no earlier
+ECO or metal change is left outside it.
 
 Closed: the specification, interface and review table, the scheduler protocol models,
 the RTL of both levels, the testbench with its twelve runs, constraints by mode, both
@@ -140,7 +143,13 @@ for all five surviving mutants (run M2), survivor E in two parts, a testbench ca
 catches survivor A (run B2), and coverage in CI on every landing (commit f65babb).
 signoff/pending is empty.
 
-Open: nothing that the sign-off command judges. What integration must still supply or
+Open: the whole sign-off of layout T10 and the design at 87e2a83 (release 1.1's runs
+U10 and V10 judged layout T9). On T10 the sign-off command has not yet run its lock,
+design, equivalence, rtl, structure, crossings, frozen, macros, grid, antenna, IR
+drop, LVS, corners, parasitics, sdc, rebuilt, levels, goals, faults and record checks,
+nor its default DRC draw, and the hand-off views are not rebuilt; the crossings check
+is the one that judges the new handshake flops (run record
+runs/t10_reset_handshake.rst, section 9). No check that it ran on T10 failed. What integration must still supply or
 confirm, and the weaknesses below, are in the release notes. make check-survivors-open
 still fails: the proof of survivor E on the whole miter, which the two-part proof
 decides, and the proof of the write master stage of E's second environment rule end
@@ -158,10 +167,9 @@ state, and B's bound holds for one unit behind its own slice; the sign-off comma
 register pairing is no full proof at either level (3,021 of 25,748 compare points at the
 top and 396 of 11,375 in the unit rest on 20,000 random cycles, runs V10 and U10); the
 DRC deck ran on drawn windows only: four draws of the unit cover 74 of its 132
-windows, and four draws of the top's layout T9 cover 577 of its 1,568 (runs V10, D4
-and D5), each with no judged marker, and the other windows are judged by no run; the unit's output port groups use up to 3.4 ps (functional) and 6.2 ps
-(scan) over their 150 ps in the flat run, since the top's wires load them more than
-the unit's 4 fF; the tile's Liberty views carry no arcs for the ports on the
+windows, four draws of the top's layout T9 cover 577 of its 1,568 (runs V10, D4
+and D5) and two draws of layout T10 cover 426 (run D6), each with no judged marker,
+and the other windows are judged by no run; the tile's Liberty views carry no arcs for the ports on the
 PLL-generated core clock, for which make port-timing gives integration the figures;
 flat timing uses one extraction corner for SS and FF, as the flow's reports do; the
 bump array (20 um for each rail, pads taken as 8 um) is the project's assumption and
@@ -175,4 +183,10 @@ after the first access cycle (they then check only that the write is not seen af
 the reset) and for an access that starts after rst_n rose but before the APB domain
 has seen it; the accesses that start just after a short reset use nine of the twenty
 widths; the bridge's wait in its core start state for an earlier acknowledge to fall
-is uncovered (run B4).
+is uncovered (run B4); the trials of commit b840bb8 step the second pulse through the
+setup phase in 1 ns steps with widths of 1 to 8 core cycles and do not control the
+clock phase, case A uses one APB reset width, the accesses that start at the second
+and third apb_clk rise after the 40-cycle reset are refused before the second pulse
+reaches the bridge, so that only those from the fourth rise reach the reset handshake,
+and a read carried out behind an error could not be seen, since the register read has
+no side effect.
