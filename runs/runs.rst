@@ -773,6 +773,17 @@ of its own.
      - 0 judged markers
      -
      - t10_reset_handshake.rst
+   * - C1
+     - 9d1460a
+     - bba_tile
+     - partial run on T10: lock, design, structure, crossings pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - t10_reset_handshake.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

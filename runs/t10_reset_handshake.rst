@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ==============================================================================
-Runs B5, T10, F10, PT3, R3 and D6: Reset Handshake and Unit Output Buffers
+Runs B5, T10, F10, PT3, R3, D6, C1: Reset Handshake and Unit Output Buffers
 ==============================================================================
 
 Two faults stood after release 1.1 (commit 5b5490f). A core register access cut in its
@@ -249,12 +249,25 @@ outputs build/signoff/drc_t10_seed1 and drc_t10_seed2), beside the runs above:
 scripts/drc_windows.py counts 426 distinct windows over the two draws (202 shared),
 each with no judged marker. The draws of T9 do not stand for T10.
 
-9 Open
-======
+9 Run C1: Lock, Design, Structure and Crossings
+===============================================
+
+A partial run on T10 at commit 9d1460a (-j 6, output build/signoff/c1) passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  structure    7 of 7 items passed, 95 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  crossings    8 of 8 items passed, 319 s
+
+The crossings check takes u_apb.down_ack_q and u_apb_core.down_req_q into their
+two-flop synchronizers, as the crossing configuration lists them.
+
+10 Open
+=======
 
 The whole sign-off of the design at commit 87e2a83 and layout T10 has not been run:
 no make signoff from a clean checkout, and no whole run of either level at the
-release bars. Checks not run on T10: lock, design, equivalence, rtl, structure,
-crossings (which judges the new handshake flops of the crossing configuration),
-frozen, macros, grid, antenna, IR drop, LVS, corners, parasitics, sdc, rebuilt,
+release bars. Checks not run on T10: equivalence, rtl, frozen, macros, grid, antenna, IR drop, LVS, corners, parasitics, sdc, rebuilt,
 levels, goals, faults and the record comparison, and the hand-off views.

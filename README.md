@@ -23,8 +23,8 @@ commit 7db0f69 buffers each unit output at its pin in the top's flow. The top wa
 out again (layout T10; the unit's layout is unchanged), and flat timing on it meets
 every unit port budget (run F10). On T10 the partial runs R3 (size, placement,
 routing, power, slack, exceptions, constrained, clocks, electrical, with the record
-renewed), B5 (bench, coverage, mutants, gate-level) and D6 (two DRC draws) pass, and so
-do the own checks. The whole sign-off of this design, one make signoff from a clean
+renewed), B5 (bench, coverage, mutants, gate-level), D6 (two DRC draws) and C1 (lock,
+design, structure, crossings) pass, and so do the own checks. The whole sign-off of this design, one make signoff from a clean
 checkout, is not yet run, so it is not signed off: the rows of the targets table name
 the run and commit of each figure, those of layout T9 and release 1.1 among them. The picture is of layout T10. Every figure below comes
 from a run in [runs/](runs/runs.rst) at the commit named.
@@ -144,12 +144,12 @@ catches survivor A (run B2), and coverage in CI on every landing (commit f65babb
 signoff/pending is empty.
 
 Open: the whole sign-off of layout T10 and the design at 87e2a83 (release 1.1's runs
-U10 and V10 judged layout T9). On T10 the sign-off command has not yet run its lock,
-design, equivalence, rtl, structure, crossings, frozen, macros, grid, antenna, IR
-drop, LVS, corners, parasitics, sdc, rebuilt, levels, goals, faults and record checks,
-nor its default DRC draw, and the hand-off views are not rebuilt; the crossings check
-is the one that judges the new handshake flops (run record
-runs/t10_reset_handshake.rst, section 9). No check that it ran on T10 failed. What integration must still supply or
+U10 and V10 judged layout T9). On T10 the sign-off command has not yet run its
+equivalence, rtl, frozen, macros, grid, antenna, IR drop, LVS, corners, parasitics,
+sdc, rebuilt, levels, goals, faults and record checks, nor its default DRC draw, and
+the hand-off views are not rebuilt (run record runs/t10_reset_handshake.rst, section
+10). Its lock, design, structure and crossings checks pass on T10 (run C1), the
+crossings check with the new handshake flops. No check that it ran on T10 failed. What integration must still supply or
 confirm, and the weaknesses below, are in the release notes. make check-survivors-open
 still fails: the proof of survivor E on the whole miter, which the two-part proof
 decides, and the proof of the write master stage of E's second environment rule end
