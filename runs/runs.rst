@@ -784,6 +784,61 @@ of its own.
      -
      -
      - t10_reset_handshake.rst
+   * - W4a
+     - 0d6d871
+     - both
+     - make signoff from a clean checkout outside the working area: own checks pass, unit run SIGNOFF PASS with the lock not applicable; stopped in the top's run, so that the release run compares the lock
+     -
+     -
+     -
+     -
+     -
+     -
+     - w4_release.rst
+   * - W4
+     - 0d6d871
+     - both
+     - make signoff from a clean checkout in its own order: own checks PASS, U11 and V11 pass, hand-off (release 1.2)
+     - +24.8 (flow)
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 217,597 routed
+     - w4_release.rst
+   * - U11
+     - 0d6d871
+     - stream_unit
+     - whole sign-off at the release bars, SIGNOFF PASS, 29 checks
+     - +3.0
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0 judged markers
+     - 13,031 logic
+     - w4_release.rst
+   * - V11
+     - 0d6d871
+     - bba_tile
+     - whole sign-off at the release bars after U11, SIGNOFF PASS, 30 checks; mutants 29 of 30
+     - +21.3
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 judged markers
+     - 56,783 logic
+     - w4_release.rst
+   * - PT4
+     - 0d6d871
+     - bba_tile
+     - port timing on the build of run W4: every figure equals run PT3's
+     -
+     -
+     -
+     -
+     -
+     -
+     - w4_release.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
