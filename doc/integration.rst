@@ -95,7 +95,8 @@ pin. It reads core_clk_out at 381.1 to 435.8 ps (SS) and 233.9 to 266.4 ps (FF),
 core_clk_out that is worse for it is taken, so that the port's own early-late spread
 is included: the late edge for an input's latest arrival and for an output's earliest
 change, the early edge for an input's hold and an output's latest arrival. Table 3
-gives the figures of run PT3 on layout T10.
+gives the figures of run PT3 on layout T10; run PT4 at the release 1.2 commit 0d6d871
+gives the same figures.
 
 .. list-table:: Table 3. Core-clock ports against core_clk_out (run PT3)
    :header-rows: 1

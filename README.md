@@ -10,62 +10,56 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-Release 1.1 (commit 5b5490f) is **signed off** at both levels: one make signoff from a
-clean checkout (run W3) ended in SIGNOFF PASS for the streaming unit (run U10, 29
-checks) and the top level (run V10, 30 checks), in both modes, after every own check
-passed. Release 1.1 left two faults open, which the commits since mend. A core register
-access cut in its setup phase by a short core reset was still carried out after it
-when the APB domain had just left its own reset or had just seen an earlier core reset
-end; commit 87e2a83 gives the bridge and the core port a four-phase reset handshake,
-and the cases of commit b840bb8, which fail on release 1.1, pass on it. The unit's
-output port groups overran their 150 ps budget in the flat run by up to 3.4 ps;
-commit 7db0f69 buffers each unit output at its pin in the top's flow. The top was laid
-out again (layout T10; the unit's layout is unchanged), and flat timing on it meets
-every unit port budget (run F10). On T10 the partial runs R3 (size, placement,
-routing, power, slack, exceptions, constrained, clocks, electrical, with the record
-renewed), B5 (bench, coverage, mutants, gate-level), D6 (two DRC draws) and C1 (lock,
-design, structure, crossings) pass, and so do the own checks. The whole sign-off of this design, one make signoff from a clean
-checkout, is not yet run, so it is not signed off: the rows of the targets table name
-the run and commit of each figure, those of layout T9 and release 1.1 among them. The picture is of layout T10. Every figure below comes
-from a run in [runs/](runs/runs.rst) at the commit named.
+Release 1.2 (commit 0d6d871) is **signed off** at both levels: one make signoff from a
+clean checkout (run W4) ended in SIGNOFF PASS for the streaming unit (run U11, 29
+checks) and the top level (run V11, 30 checks), in both modes, after every own check
+passed. A core register access cut by a core reset of any width that begins between its
+setup phase and the cycle in which the core domain carries it out ends with apb_pslverr
+= 1 and is never carried out, also just after an APB reset and just after an earlier
+core reset (the testbench's cases A and B, which fail on release 1.1); the bridge and
+the core port end the register handshake's reset with a four-phase handshake of their
+own. The top's flow buffers each unit output at its pin, and flat timing across both
+levels meets every unit port budget. The top's layout is T10 and the unit's that of
+release 1.0. The picture is of layout T10. Every figure below comes from a run in
+[runs/](runs/runs.rst) at the commit named.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U10 | 5b5490f |
-| Sign-off, bba_tile | SIGNOFF PASS | release 1.1, layout T9: SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run; layout T10: not yet run whole (partial runs R3, B5 and D6 pass) | V10 | 5b5490f |
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U10 | 5b5490f |
-| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | layout T10: setup +21.3 ps, hold +11.1 ps (partial run R3, SS/TT/FF, both modes; the units by their views); layout T9: +49.4 and +12.6 ps (V10) | R3, V10 | 87e2a83, 5b5490f |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing, layout T10) | F10 | 87e2a83 |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 482.6 ps (SS), 295.3 ps (FF) | F10 | 87e2a83 |
-| Clock skew across both levels | at most 100 ps | 63.7 ps (SS), 34.5 ps (FF) at flops and SRAMs | F10 | 87e2a83 |
-| Spread at the unit clock pins | 25 ps | 10.4 ps (SS), 8.6 ps (FF) | F10 | 87e2a83 |
-| Unit port budgets in the flat run | 200 ps in, 150 ps out | every group within its budget: inputs keep 13.4 ps or more and outputs 12.6 ps or more at SS, scan outputs 7.0 ps in shift mode (Integration, section 4) | F10 | 87e2a83 |
-| Forwarded clock core_clk_out | offset stated for integration | -21.4 ps (SS) and -14.7 ps (FF) from the register mean, 34.1 ps slack on its check at SS (make forwarded-clock) | PT3 | 87e2a83 |
-| Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 105.4, 79.9 and 25.2 ps to spare at SS (make port-timing, Integration, section 2) | PT3 | 87e2a83 |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U10, V10 | 5b5490f |
-| Testbench | every run passes | 12 of 12 runs pass, with the reset cases of runs B3, B4 and B5 (cases A and B fail on release 1.1); gate-level runs 24 of 24 on layout T10 | B5 | 87e2a83 |
-| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile, run B5); 99.1% and 98.2% (unit, run B4 at c97f3fe; the unit's RTL is unchanged) | B5, B4 | 87e2a83, c97f3fe |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U10, B4, M2 | 5b5490f, c97f3fe, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20 (run B5); survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | B5, M2 | 87e2a83, 103e5c2 |
-| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U10 | 5b5490f |
-| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,384 logic cells (buffers and ties aside) | V10 | 5b5490f |
-| Routed cells, whole tile | about 226,000 (first estimate) | 217,597: 8 x 15,804 in the units and 91,165 at the top (flow summaries of layout T10, fill and taps aside) | T10 | 87e2a83 |
-| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U10 | 5b5490f |
-| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V10 | 5b5490f |
-| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells (W3), top 6.3% of 91,165 on layout T10 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W3, T10 | 5b5490f, 87e2a83 |
-| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W3 | 5b5490f |
-| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W3 | 5b5490f |
-| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W3 | 5b5490f |
-| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,108,892 (make check-pll-routing) | W3 | 5b5490f |
-| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V10 | 5b5490f |
-| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U10 | 5b5490f |
-| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V10 | 5b5490f |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U10, D1, D3 | 5b5490f, f552863, 7e452ef |
-| DRC, LVS and routing, top | clean | layout T10: routing passes (run R3), two draws of 314 windows (seeds 1 and 2) pass with 0 judged markers and cover 426 of 1,568 windows; LVS and the default draw not yet run on T10. Layout T9: DRC, LVS and routing pass, four draws cover 577 windows | R3, D6, V10, D4, D5 | 87e2a83, 5b5490f, f57d911, c97f3fe |
-| Scan shift through every chain | passes | 8 top chains pass on layout T10 (make check-scan-shift-tile); 4 unit chains (run W3) | F10, W3 | 87e2a83, 5b5490f |
-| No control output unknown after reset | passes | passes (make check-reset-x) | F10 | 87e2a83 |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U11 | 0d6d871 |
+| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run in the same build | V11 | 0d6d871 |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U11 | 0d6d871 |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +21.3 ps, hold +11.1 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V11 | 0d6d871 |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W4 | 0d6d871 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 482.6 ps (SS), 295.3 ps (FF) | W4 | 0d6d871 |
+| Clock skew across both levels | at most 100 ps | 63.7 ps (SS), 34.5 ps (FF) at flops and SRAMs | W4 | 0d6d871 |
+| Spread at the unit clock pins | 25 ps | 10.4 ps (SS), 8.6 ps (FF) | W4 | 0d6d871 |
+| Unit port budgets in the flat run | 200 ps in, 150 ps out | every group within its budget: inputs keep 13.4 ps or more and outputs 12.6 ps or more at SS, scan outputs 7.0 ps in shift mode (Integration, section 4) | W4, F10 | 0d6d871, 87e2a83 |
+| Forwarded clock core_clk_out | offset stated for integration | -21.4 ps (SS) and -14.7 ps (FF) from the register mean, 34.1 ps slack on its check at SS (make forwarded-clock) | W4 | 0d6d871 |
+| Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 105.4, 79.9 and 25.2 ps to spare at SS (make port-timing, Integration, section 2) | PT4, PT3 | 0d6d871, 87e2a83 |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U11, V11 | 0d6d871 |
+| Testbench | every run passes | 12 of 12 runs pass, with the reset cases of runs B3, B4 and B5 (cases A and B fail on release 1.1); gate-level runs 24 of 24 | V11, B5 | 0d6d871, b840bb8 |
+| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile); 99.1% and 98.2% (unit) | V11, U11 | 0d6d871 |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U11, M2 | 0d6d871, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V11, M2 | 0d6d871, 103e5c2 |
+| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U11 | 0d6d871 |
+| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,783 logic cells (buffers and ties aside) | V11 | 0d6d871 |
+| Routed cells, whole tile | about 226,000 (first estimate) | 217,597: 8 x 15,804 in the units and 91,165 at the top (flow summaries, fill and taps aside) | W4 | 0d6d871 |
+| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U11 | 0d6d871 |
+| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V11 | 0d6d871 |
+| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 6.3% of 91,165 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W4 | 0d6d871 |
+| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W4 | 0d6d871 |
+| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W4 | 0d6d871 |
+| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W4 | 0d6d871 |
+| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,124,073 (make check-pll-routing) | W4 | 0d6d871 |
+| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V11 | 0d6d871 |
+| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U11 | 0d6d871 |
+| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V11 | 0d6d871 |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U11, D1, D3 | 0d6d871, f552863, 7e452ef |
+| DRC, LVS and routing, top | clean | clean, 0 router markers; the default draw and two further draws of 314 windows (seeds 1 and 2) pass with 0 judged markers and cover 518 of 1,568 windows | V11, D6 | 0d6d871, 87e2a83 |
+| Scan shift through every chain | passes | 8 top chains, each through its unit's 4 chains, and the unit's 4 chains alone (make check-scan-shift) | W4 | 0d6d871 |
+| No control output unknown after reset | passes | passes (make check-reset-x) | W4 | 0d6d871 |
 
 ## Use
 
@@ -83,9 +77,10 @@ levels, checks the floorplan and scan targets, and shows the bump generator, the
 timing script, the port timing script and the hand-off manifest failing on their bad
 cases. Make runs three targets at a time, so that the sign-off command's checks run
 beside synthesis and placement, and the layout steps take four threads each. A fresh
-clone ran .ci/run with an empty HOME in 12 minutes 19 seconds at commit 66aeff1, alone
-on the machine; one target at a time it had taken 20 minutes 22 seconds (run record
-runs/t9_bridge_mend.rst, section 6). Other targets:
+clone ran .ci/run with an empty HOME in 8 minutes 57 seconds at commit 0d6d871, beside
+the top's sign-off run V11 (run record runs/w4_release.rst, section 5). A full
+make signoff from a clean checkout takes about 2 hours 23 minutes with THREADS=8 (run
+W4). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -133,60 +128,53 @@ ECO or metal change is left outside it.
 Closed: the specification, interface and review table, the scheduler protocol models,
 the RTL of both levels, the testbench with its twelve runs, constraints by mode, both
 levels' layouts, the whole sign-off of both levels at the release bars from one clean
-build (runs U10 and V10 of run W3 at 5b5490f, SIGNOFF PASS each), flat timing across
-both levels with the unit port budgets, clock insertion and skew across both levels,
-the forwarded clock's offset and the core-clock port timing for integration, scan
-shift through every chain, the four-state reset check, the floorplan checks with the
-PLL's routing, the hand-off views of both levels with their manifests, the further
-DRC draws (runs D1 and D3 of the unit, runs D4 and D5 of the top on layout T9), formal proofs
+build (runs U11 and V11 of run W4 at 0d6d871, SIGNOFF PASS each), flat timing across
+both levels with every unit port budget met, clock insertion and skew across both
+levels, the forwarded clock's offset and the core-clock port timing for integration,
+scan shift through every chain, the four-state reset check, the floorplan checks with
+the PLL's routing, the hand-off views of both levels with their manifests, the further
+DRC draws (runs D1 and D3 of the unit, run D6 of the top's layout T10), formal proofs
 for all five surviving mutants (run M2), survivor E in two parts, a testbench case that
 catches survivor A (run B2), and coverage in CI on every landing (commit f65babb).
 signoff/pending is empty.
 
-Open: the whole sign-off of layout T10 and the design at 87e2a83 (release 1.1's runs
-U10 and V10 judged layout T9). On T10 the sign-off command has not yet run its
-equivalence, rtl, frozen, macros, grid, antenna, IR drop, LVS, corners, parasitics,
-sdc, rebuilt, levels, goals, faults and record checks, nor its default DRC draw, and
-the hand-off views are not rebuilt (run record runs/t10_reset_handshake.rst, section
-10). Its lock, design, structure and crossings checks pass on T10 (run C1), the
-crossings check with the new handshake flops. No check that it ran on T10 failed. What integration must still supply or
-confirm, and the weaknesses below, are in the release notes. make check-survivors-open
-still fails: the proof of survivor E on the whole miter, which the two-part proof
-decides, and the proof of the write master stage of E's second environment rule end
-undecided at their time-outs and stay in as listed misses.
+Open: what integration must still supply or confirm, and the weaknesses below, are in
+the release notes. make check-survivors-open still fails: the proof of survivor E on
+the whole miter, which the two-part proof decides, and the proof of the write master
+stage of E's second environment rule end undecided at their time-outs and stay in as
+listed misses.
 
 Weaknesses, each also in the release notes: survivor E of the unit's mutant draw (a
 coefficient modulo field of zero) is proved equivalent in two parts under two
 environment rules; the first (task words go to free slots) is proved on the scheduler
 and the unit's task queue, the second (acknowledges within outputs issued) in parts
 along the write path but for the write master stage, whose proof is undecided, and the
-parts are joined by argument (run M3); the proof on the whole miter still ends
-undecided at its time-out (make check-survivors-open fails on both); survivors C and D
-are proved equivalent only where their outputs are sampled and from a zero power-up
-state, and B's bound holds for one unit behind its own slice; the sign-off command's
-register pairing is no full proof at either level (3,021 of 25,748 compare points at the
-top and 396 of 11,375 in the unit rest on 20,000 random cycles, runs V10 and U10); the
-DRC deck ran on drawn windows only: four draws of the unit cover 74 of its 132
-windows, four draws of the top's layout T9 cover 577 of its 1,568 (runs V10, D4
-and D5) and two draws of layout T10 cover 426 (run D6), each with no judged marker,
-and the other windows are judged by no run; the tile's Liberty views carry no arcs for the ports on the
-PLL-generated core clock, for which make port-timing gives integration the figures;
-flat timing uses one extraction corner for SS and FF, as the flow's reports do; the
-bump array (20 um for each rail, pads taken as 8 um) is the project's assumption and
-must be confirmed by the package; the drop analysis feeds each unit strap at its ends
-and middle, so the top's figure depends on that model of the units; the SRAM has a
-typical view only and the PLL's views are written from the specification; the
-assertions' reset flag relies on the simulator keeping declared start values; the
-reset cases start their pulses on core clock falls only, without sweeping the phase
-between the core and APB clocks, and allow either outcome for a reset that begins
-after the first access cycle (they then check only that the write is not seen after
-the reset) and for an access that starts after rst_n rose but before the APB domain
-has seen it; the accesses that start just after a short reset use nine of the twenty
-widths; the bridge's wait in its core start state for an earlier acknowledge to fall
-is uncovered (run B4); the trials of commit b840bb8 step the second pulse through the
-setup phase in 1 ns steps with widths of 1 to 8 core cycles and do not control the
-clock phase, case A uses one APB reset width, the accesses that start at the second
-and third apb_clk rise after the 40-cycle reset are refused before the second pulse
-reaches the bridge, so that only those from the fourth rise reach the reset handshake,
-and a read carried out behind an error could not be seen, since the register read has
-no side effect.
+parts are joined by argument (run M3); the proof on the whole miter still ends undecided
+at its time-out (make check-survivors-open fails on both); survivors C and D are proved
+equivalent only where their outputs are sampled and from a zero power-up state, and B's
+bound holds for one unit behind its own slice; the sign-off command's register pairing
+is no full proof at either level (2,793 of 25,757 compare points at the top and 396 of
+11,375 in the unit rest on 20,000 random cycles, runs V11 and U11); the DRC deck ran on
+drawn windows only: four draws of the unit cover 74 of its 132 windows and three draws
+of the top's layout T10 cover 518 of its 1,568 (runs V11 and D6), each with no judged
+marker, and the other windows are judged by no run; the tile's Liberty views carry no
+arcs for the ports on the PLL-generated core clock, for which make port-timing gives
+integration the figures; flat timing uses one extraction corner for SS and FF, as the
+flow's reports do; the bump array (20 um for each rail, pads taken as 8 um) is the
+project's assumption and must be confirmed by the package; the drop analysis feeds each
+unit strap at its ends and middle, so the top's figure depends on that model of the
+units; the SRAM has a typical view only and the PLL's views are written from the
+specification; the assertions' reset flag relies on the simulator keeping declared start
+values; the reset cases start their pulses on core clock falls only, without sweeping
+the phase between the core and APB clocks, and allow either outcome for a reset that
+begins after the first access cycle (they then check only that the write is not seen
+after the reset) and for an access that starts after rst_n rose but before the APB
+domain has seen it; the accesses that start just after a short reset use nine of the
+twenty widths; the bridge's wait in its core start state for an earlier acknowledge to
+fall is uncovered (run B4); the trials of commit b840bb8 step the second pulse through
+the setup phase in 1 ns steps with widths of 1 to 8 core cycles and do not control the
+clock phase, case A uses one APB reset width, the accesses that start at the second and
+third apb_clk rise after the 40-cycle reset are refused before the second pulse reaches
+the bridge, so that only those from the fourth rise reach the reset handshake, and a
+read carried out behind an error could not be seen, since the register read has no side
+effect.
