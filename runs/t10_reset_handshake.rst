@@ -271,3 +271,6 @@ The whole sign-off of the design at commit 87e2a83 and layout T10 has not been r
 no make signoff from a clean checkout, and no whole run of either level at the
 release bars. Checks not run on T10: equivalence, rtl, frozen, macros, grid, antenna, IR drop, LVS, corners, parasitics, sdc, rebuilt,
 levels, goals, faults and the record comparison, and the hand-off views.
+
+Run W4 at commit 0d6d871 then ran make signoff from a clean checkout on this layout,
+and both levels passed (run record w4_release.rst).
