@@ -44,8 +44,9 @@ runs, each recorded under runs/.
      - port timing on layout T10 (commit 87e2a83, and commit 0d6d871 on the build of
        run W4)
      - figures in the integration notes, section 2, the same in both runs
-   * - D6
-     - DRC on further window draws of the top's layout T10 (seeds 1 and 2)
+   * - D6, D7
+     - DRC on further window draws of the top's layout T10 (seeds 1 and 2, and seed 3
+       after the release commit on the same build)
      - pass, no judged marker
    * - D1, D3
      - DRC on three further window draws of the unit (commits f552863 and 7e452ef,
@@ -203,9 +204,9 @@ The following are known and not closed. Each is also listed in the README.
   random cycles (runs V11 and U11).
 - The DRC deck runs on a drawn share of the windows: four draws of the unit cover 74
   of its 132 windows (runs D1 and D3, on the unit's layout, unchanged since release
-  1.0), and three draws of the top's layout T10 cover 518 of its 1,568 (the default
-  draw of run V11 and seeds 1 and 2 of run D6), each with no judged marker. The other
-  windows are judged by no run.
+  1.0), and four draws of the top's layout T10 cover 593 of its 1,568 (the default
+  draw of run V11, seeds 1 and 2 of run D6 and seed 3 of run D7), each with no judged
+  marker. The other windows are judged by no run.
 - Flat timing uses one extraction corner for SS and FF, as the flow's reports do.
 - The bump array is the project's assumption, and the drop analysis feeds each unit
   strap at its ends and middle, so the top's drop depends on that model of the units.

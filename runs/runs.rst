@@ -839,6 +839,17 @@ of its own.
      -
      -
      - w4_release.rst
+   * - D7
+     - a5d3a1a
+     - bba_tile
+     - DRC on a fourth window draw of T10 (seed 3), pass; four draws cover 593 of 1,568 windows
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - w4_release.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.

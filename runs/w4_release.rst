@@ -206,6 +206,26 @@ Seeds 1 and 2 share 202 windows and cover 426 together, as in run D6. The three 
 with a verdict (V11's default draw and D6's two seeds) cover 518 of the top's 1,568
 windows, each with no judged marker.
 
+Run D7 then drew seed 3 on the same build at commit a5d3a1a (-j 12, alone on the
+machine), and passed in 31 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/bba_tile.toml --only drc --seed 3 -j 12 --out build/signoff/drc_t10_seed3
+   PASS  drc          3 of 3 items passed, 1860 s
+           note: the deck ran on 314 of the die's 1568 windows; --seed draws others
+           note: 162650 markers lie in 20 rules that stock blocks break too, and are not judged
+
+With it, scripts/drc_windows.py gives:
+
+.. code-block:: text
+
+   seed3: 314 windows, 313 distinct
+   union: 593 distinct windows
+
+The four draws with a verdict cover 593 of the top's 1,568 windows, each with no
+judged marker.
+
 6 Run PT4: Port Timing at the Release Commit
 ============================================
 

@@ -57,7 +57,7 @@ release 1.0. The picture is of layout T10. Every figure below comes from a run i
 | IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U11 | 0d6d871 |
 | IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V11 | 0d6d871 |
 | DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U11, D1, D3 | 0d6d871, f552863, 7e452ef |
-| DRC, LVS and routing, top | clean | clean, 0 router markers; the default draw and two further draws of 314 windows (seeds 1 and 2) pass with 0 judged markers and cover 518 of 1,568 windows | V11, D6 | 0d6d871, 87e2a83 |
+| DRC, LVS and routing, top | clean | clean, 0 router markers; the default draw and three further draws of 314 windows (seeds 1 to 3) pass with 0 judged markers and cover 593 of 1,568 windows | V11, D6, D7 | 0d6d871, 87e2a83, a5d3a1a |
 | Scan shift through every chain | passes | 8 top chains, each through its unit's 4 chains, and the unit's 4 chains alone (make check-scan-shift) | W4 | 0d6d871 |
 | No control output unknown after reset | passes | passes (make check-reset-x) | W4 | 0d6d871 |
 
@@ -133,7 +133,7 @@ both levels with every unit port budget met, clock insertion and skew across bot
 levels, the forwarded clock's offset and the core-clock port timing for integration,
 scan shift through every chain, the four-state reset check, the floorplan checks with
 the PLL's routing, the hand-off views of both levels with their manifests, the further
-DRC draws (runs D1 and D3 of the unit, run D6 of the top's layout T10), formal proofs
+DRC draws (runs D1 and D3 of the unit, runs D6 and D7 of the top's layout T10), formal proofs
 for all five surviving mutants (run M2), survivor E in two parts, a testbench case that
 catches survivor A (run B2), and coverage in CI on every landing (commit f65babb).
 signoff/pending is empty.
@@ -155,8 +155,8 @@ equivalent only where their outputs are sampled and from a zero power-up state, 
 bound holds for one unit behind its own slice; the sign-off command's register pairing
 is no full proof at either level (2,793 of 25,757 compare points at the top and 396 of
 11,375 in the unit rest on 20,000 random cycles, runs V11 and U11); the DRC deck ran on
-drawn windows only: four draws of the unit cover 74 of its 132 windows and three draws
-of the top's layout T10 cover 518 of its 1,568 (runs V11 and D6), each with no judged
+drawn windows only: four draws of the unit cover 74 of its 132 windows and four draws of
+the top's layout T10 cover 593 of its 1,568 (runs V11, D6 and D7), each with no judged
 marker, and the other windows are judged by no run; the tile's Liberty views carry no
 arcs for the ports on the PLL-generated core clock, for which make port-timing gives
 integration the figures; flat timing uses one extraction corner for SS and FF, as the
