@@ -59,8 +59,8 @@ reason = "no register field takes write data above bit 15"
 # in the functional mode
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.core_request_q", "u_apb.down_ack_q", "u_apb.ref_request_q", "u_apb_core.ack_q", "u_apb_core.down_req_q", "u_pll_ctrl.ack_q", "u_pll.lock"]
-reason = "request and acknowledge levels of the register handshakes and of the core port's reset handshake, and the PLL lock, each into a two-flop synchronizer"
+from   = ["u_apb.core_request_q", "u_apb.ref_request_q", "u_apb_core.ack_q", "u_pll_ctrl.ack_q", "u_apb.u_core_reset_sync.stage2", "u_pll.lock"]
+reason = "request and acknowledge levels of the register handshakes, the bridge's view of the core reset that the core port waits on, and the PLL lock, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -23,8 +23,7 @@ module apb_bridge (
   output logic [31:0] hold_wdata,
 
   output logic        core_request,
-  input  logic        core_down_req,
-  output logic        core_down_ack,
+  output logic        core_running,
   input  logic        core_ack,
   input  logic [31:0] core_rsp_rdata,
   input  logic        core_rsp_err,
@@ -46,14 +45,10 @@ module apb_bridge (
   } state_t;
 
   state_t      state_q;
-  logic        core_running;
-  logic        down_req_seen;
-  logic        core_ready;
   logic        lock;
   logic        lock_prev_q;
   logic        core_ack_seen;
   logic        ref_ack_seen;
-  logic        down_ack_q;
   logic        rst_n_q;
   logic        access;
   logic        word_aligned;
@@ -76,21 +71,14 @@ module apb_bridge (
   // Synchronizers
   // ---------------------------------------------------------------------------
 
+  // Every core reset, however short, holds core_reset_apb_n low for two APB cycles,
+  // so core_running falls for each one. The core port watches it too: at every edge
+  // with it low this bridge ends any core access in flight and starts none.
   sync_bit u_core_reset_sync (
     .clk (clk),
     .d   (core_reset_apb_n),
     .q   (core_running)
   );
-
-  sync_bit u_down_req_sync (
-    .clk (clk),
-    .d   (core_down_req),
-    .q   (down_req_seen)
-  );
-
-  // The core is ready for register accesses once the bridge sees it out of reset and
-  // the core port's reset handshake has ended.
-  assign core_ready = core_running & ~down_req_seen;
 
   sync_bit u_lock_sync (
     .clk (clk),
@@ -135,7 +123,7 @@ module apb_bridge (
     end else if (is_reset_status) begin
       local_rdata[2:0] = reset_status_q;
     end else if (is_pll_status) begin
-      local_rdata[1:0] = {~core_ready, lock};
+      local_rdata[1:0] = {~core_running, lock};
     end
   end
 
@@ -164,7 +152,7 @@ module apb_bridge (
               state_q <= RESPOND;
             end else if (is_pll_ctrl) begin
               state_q <= REF_START;
-            end else if (is_core & core_ready) begin
+            end else if (is_core & core_running) begin
               state_q <= CORE_START;
             end else begin
               prdata_q <= '0;
@@ -177,7 +165,7 @@ module apb_bridge (
 
         // wait for the last handshake to return to zero
         CORE_START: begin
-          if (~core_ready) begin
+          if (~core_running) begin
             prdata_q <= '0;
             pslverr_q <= 1'b1;
             pready_q <= 1'b1;
@@ -189,10 +177,10 @@ module apb_bridge (
         end
 
         // A core reset seen before the acknowledge ends the access with an error. The
-        // core port refuses a request that reaches it after the reset until this bridge
-        // has acknowledged its reset handshake.
+        // core port refuses a request that reaches it after the reset until it has seen
+        // core_running low and then high, so after this state has withdrawn the request.
         CORE_WAIT: begin
-          if (~core_ready) begin
+          if (~core_running) begin
             core_request_q <= 1'b0;
             prdata_q <= '0;
             pslverr_q <= 1'b1;
@@ -246,19 +234,7 @@ module apb_bridge (
     end
   end
 
-  // Reset handshake with the core port: acknowledged once no core access is in
-  // flight, so every request raised before it has been withdrawn; held until
-  // down_req falls.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      down_ack_q <= 1'b0;
-    end else begin
-      down_ack_q <= down_req_seen & (down_ack_q | ((state_q != CORE_START) & (state_q != CORE_WAIT)));
-    end
-  end
-
   assign core_request = core_request_q;
-  assign core_down_ack = down_ack_q;
   assign ref_request = ref_request_q;
 
   assign apb_prdata = prdata_q;
@@ -307,6 +283,6 @@ module apb_bridge (
 
   assert property (@(posedge clk) disable iff (!checks_on) pready_q |-> access);
   assert property (@(posedge clk) disable iff (!checks_on) !(core_request_q && ref_request_q));
-  assert property (@(posedge clk) disable iff (!checks_on) down_ack_q |-> !core_request_q);
+  assert property (@(posedge clk) disable iff (!checks_on) !core_running |=> !core_request_q);
 
 endmodule

@@ -7,8 +7,7 @@ module apb_core_port (
   input  logic        rst_n,
 
   input  logic        request,
-  output logic        down_req,
-  input  logic        down_ack,
+  input  logic        bridge_running,
   input  logic        hold_write,
   input  logic [11:0] hold_addr,
   input  logic [31:0] hold_wdata,
@@ -26,8 +25,8 @@ module apb_core_port (
 );
 
   logic        request_seen;
-  logic        down_ack_seen;
-  logic        down_req_q;
+  logic        running_seen;
+  logic        low_seen_q;
   logic        refuse_q;
   logic        start;
   logic        busy_q;
@@ -46,36 +45,34 @@ module apb_core_port (
     .q   (request_seen)
   );
 
-  sync_bit u_down_ack_sync (
+  sync_bit u_running_sync (
     .clk (clk),
-    .d   (down_ack),
-    .q   (down_ack_seen)
+    .d   (bridge_running),
+    .q   (running_seen)
   );
 
   assign start = request_seen & ~ack_q & ~busy_q & ~refuse_q;
 
-  // From a core reset until the bridge has acknowledged it, every request is
-  // acknowledged at once with an error. The port tells the bridge of the reset with
-  // down_req, a four-phase handshake: down_req rises, in reset or after it, only once
-  // down_ack is seen low, and falls only once down_ack is seen high, with the reset
-  // over and no request pending. The bridge acknowledges only with no core access in
-  // flight, having ended any with an error, and starts none while it sees down_req
-  // high. Each acknowledge answers a down_req raised since the port's refusal began,
-  // so a request raised before a core reset of any width, and still pending at it,
-  // ends with an error and is never carried out after the reset.
+  // From a core reset until the bridge has seen it, every request is acknowledged at
+  // once with an error. bridge_running is the bridge's view of the core reset, and the
+  // bridge ends every core access at an edge with it low. The port leaves its refusal
+  // once it has seen bridge_running low after its own reset and then high, with no
+  // request pending. The reset lasts at least as many cycles as the synchronizer is
+  // deep, so every sample used after it was taken after the reset began, and that low
+  // withdrew every request raised before the reset. A request pending at a core reset
+  // of any width therefore ends with an error and is never carried out after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
       reg_req_q <= 1'b0;
       refuse_q <= 1'b1;
-      down_req_q <= down_req_q | ~down_ack_seen;
+      low_seen_q <= 1'b0;
       ack_q <= request_seen;
     end else if (refuse_q) begin
       ack_q <= request_seen;
-      if (~down_req_q) begin
-        down_req_q <= ~down_ack_seen;
-      end else if (down_ack_seen & ~request_seen) begin
-        down_req_q <= 1'b0;
+      if (~running_seen) begin
+        low_seen_q <= 1'b1;
+      end else if (low_seen_q & ~request_seen) begin
         refuse_q <= 1'b0;
       end
     end else begin
@@ -116,7 +113,6 @@ module apb_core_port (
   assign reg_write = reg_write_q;
   assign reg_addr = reg_addr_q;
   assign reg_wdata = reg_wdata_q;
-  assign down_req = down_req_q;
   assign ack = ack_q;
   assign rsp_rdata = rsp_rdata_q;
   assign rsp_err = rsp_err_q;
@@ -141,7 +137,7 @@ module apb_core_port (
   // exactly one acknowledge per request, possibly in the cycle of reg_req
   assert property (@(posedge clk) disable iff (!checks_on) reg_ack |-> busy_q);
 
-  // down_req is low whenever requests are carried out
-  assert property (@(posedge clk) disable iff (!checks_on) !refuse_q |-> !down_req_q);
+  // requests are carried out only after the bridge has been seen in and out of the reset
+  assert property (@(posedge clk) disable iff (!checks_on) !refuse_q |-> low_seen_q);
 
 endmodule

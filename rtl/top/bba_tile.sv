@@ -57,8 +57,7 @@ module bba_tile (
   logic [11:0]       hold_addr;
   logic [31:0]       hold_wdata;
   logic              core_request;
-  logic              core_down_req;
-  logic              core_down_ack;
+  logic              core_running_apb;
   logic              core_ack;
   logic [31:0]       core_rsp_rdata;
   logic              core_rsp_err;
@@ -189,8 +188,7 @@ module bba_tile (
     .hold_addr        (hold_addr),
     .hold_wdata       (hold_wdata),
     .core_request     (core_request),
-    .core_down_req    (core_down_req),
-    .core_down_ack    (core_down_ack),
+    .core_running     (core_running_apb),
     .core_ack         (core_ack),
     .core_rsp_rdata   (core_rsp_rdata),
     .core_rsp_err     (core_rsp_err),
@@ -200,24 +198,23 @@ module bba_tile (
   );
 
   apb_core_port u_apb_core (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .request    (core_request),
-    .down_req   (core_down_req),
-    .down_ack   (core_down_ack),
-    .hold_write (hold_write),
-    .hold_addr  (hold_addr),
-    .hold_wdata (hold_wdata),
-    .ack        (core_ack),
-    .rsp_rdata  (core_rsp_rdata),
-    .rsp_err    (core_rsp_err),
-    .reg_req    (reg_req),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_ack    (reg_ack),
-    .reg_rdata  (reg_rdata),
-    .reg_err    (reg_err)
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .request        (core_request),
+    .bridge_running (core_running_apb),
+    .hold_write     (hold_write),
+    .hold_addr      (hold_addr),
+    .hold_wdata     (hold_wdata),
+    .ack            (core_ack),
+    .rsp_rdata      (core_rsp_rdata),
+    .rsp_err        (core_rsp_err),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .reg_err        (reg_err)
   );
 
   // ---------------------------------------------------------------------------
