@@ -795,7 +795,7 @@ module bba_tile_tb;
   int watchdog_us;
 
   initial begin : watchdog
-    watchdog_us = 400;
+    watchdog_us = 500;
     #1;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     while ($realtime < real'(watchdog_us) * 1000.0)
@@ -2900,6 +2900,440 @@ module bba_tile_tb;
   endtask
 
   // ==========================================================================
+  // Accesses at the fifth apb_clk rise after a core reset
+  // ==========================================================================
+
+  localparam logic [11:0] REG_CUT_RING   = REG_RING_CFG + 12'h014;
+  localparam logic [11:0] REG_READ_RING  = REG_RING_CFG + 12'h018;
+  localparam logic [11:0] REG_WRITE_RING = REG_RING_CFG + 12'h01c;
+
+  // bus state when rst_n falls
+  localparam int BUS_IDLE           = 0;
+  localparam int BUS_READ_SETUP     = 1;
+  localparam int BUS_READ_FIRST     = 2;
+  localparam int BUS_READ_SECOND    = 3;
+  localparam int BUS_WRITE_SETUP    = 4;
+  localparam int BUS_WRITE_FIRST    = 5;
+  localparam int BUS_WRITE_SECOND   = 6;
+  localparam int BUS_PLL_READ       = 7;
+  localparam int BUS_READ_RESPONSE  = 8;
+  localparam int BUS_WRITE_RESPONSE = 9;
+  localparam int BUS_STATES         = 10;
+
+  // access set up at rise 5
+  localparam int AT_STATUS = 0;
+  localparam int AT_READ   = 1;
+  localparam int AT_WRITE  = 2;
+
+  string           fifth_group;
+  int              fifth_trials;
+  int              fifth_status_trials;
+  int              fifth_status_right;
+  int              fifth_access_trials;
+  int              fifth_access_done;
+  int              fifth_misses;
+  int              fifth_cut_refused;
+  int              fifth_cut_taken;
+  int              fifth_cut_ended;
+  bit              fifth_missed;
+  real             fifth_miss_gaps[$];
+  longint unsigned fifth_random;
+  real             pready_rise_ns;
+
+  always @(posedge apb_pready)
+    pready_rise_ns = $realtime;
+
+  function automatic real fifth_fraction();
+    fifth_random = mix64(fifth_random);
+    return real'(fifth_random % 64'd10000) / 10000.0;
+  endfunction
+
+  function automatic int fifth_pick(int count);
+    fifth_random = mix64(fifth_random);
+    return int'(fifth_random % 64'(count));
+  endfunction
+
+  // Every miss is printed, also past the 60 lines that fail() prints, so
+  // that a sweep shows all of its failing offsets.
+  function automatic void fifth_miss(string text);
+    fifth_missed = 1'b1;
+    fail(text);
+    if (failures > 60)
+      $display("FAIL %0.3f ns %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // 0 idle, 1 setup phase, 2 first access cycle, 3 second access cycle,
+  // 4 third access cycle (PLL_CTRL), 5 apb_pready cycle
+  function automatic int bus_window(int bus);
+    case (bus)
+      BUS_IDLE:                          return 0;
+      BUS_READ_SETUP, BUS_WRITE_SETUP:   return 1;
+      BUS_READ_FIRST, BUS_WRITE_FIRST:   return 2;
+      BUS_READ_SECOND, BUS_WRITE_SECOND: return 3;
+      BUS_PLL_READ:                      return 4;
+      default:                           return 5;
+    endcase
+  endfunction
+
+  function automatic string bus_name(int bus);
+    case (bus)
+      BUS_IDLE:          return "bus idle";
+      BUS_READ_SETUP:    return "RING_CFG[5] read in its setup phase";
+      BUS_READ_FIRST:    return "RING_CFG[5] read in its first access cycle";
+      BUS_READ_SECOND:   return "RING_CFG[5] read in its second access cycle";
+      BUS_WRITE_SETUP:   return "INGRESS_CTRL write in its setup phase";
+      BUS_WRITE_FIRST:   return "INGRESS_CTRL write in its first access cycle";
+      BUS_WRITE_SECOND:  return "INGRESS_CTRL write in its second access cycle";
+      BUS_PLL_READ:      return "PLL_CTRL read in its third access cycle";
+      BUS_READ_RESPONSE: return "RING_CFG[5] read in its apb_pready cycle";
+      default:           return "INGRESS_CTRL write in its apb_pready cycle";
+    endcase
+  endfunction
+
+  function automatic string marker_name(int window);
+    case (window)
+      0:       return "an apb_clk rise";
+      1:       return "apb_psel rose";
+      5:       return "apb_pready rose";
+      default: return "apb_penable rose";
+    endcase
+  endfunction
+
+  task automatic fifth_marker(int window);
+    case (window)
+      0:       @(posedge apb_clk);
+      1:       @(posedge apb_psel);
+      5:       @(posedge apb_pready);
+      default: @(posedge apb_penable);
+    endcase
+  endtask
+
+  // rst_n low over width rising edges of core_clk_out, up at the next fall
+  task automatic fifth_pulse(int width, output real fall_ns);
+    rst_n = 1'b0;
+    fall_ns = $realtime;
+    repeat (width) @(posedge core_clk_out);
+    @(negedge core_clk_out);
+    rst_n = 1'b1;
+  endtask
+
+  // One trial: rst_n falls fraction x 10 ns into the window of the bus state,
+  // optionally followed gap_ns after its rise by a second pulse, and one
+  // access is set up at the fifth apb_clk rise after the core domain leaves
+  // reset (ingress_tready high at a core clock rise).
+  task automatic fifth_trial(int bus, int width, int at, real fraction, int second_width = 0,
+                             real gap_ns = 0.0);
+    logic [11:0] cut_address;
+    logic [31:0] cut_rdata;
+    logic [31:0] rdata;
+    logic [31:0] wdata;
+    logic [31:0] value;
+    bit          cut_write;
+    bit          cut_slverr;
+    bit          cut_done;
+    bit          slverr;
+    bit          done;
+    bit          made;
+    bit          carried;
+    bit          ended_first;
+    int          window;
+    int          resets;
+    int          rises;
+    int          waits;
+    real         delay_ns;
+    real         start_ns;
+    real         fall_ns;
+    real         second_ns;
+    real         up_ns;
+    real         rise1_ns;
+    real         rise5_ns;
+    real         cut_pready_ns;
+    string       what;
+    string       access;
+
+    window = bus_window(bus);
+    cut_write = (bus == BUS_WRITE_SETUP || bus == BUS_WRITE_FIRST || bus == BUS_WRITE_SECOND ||
+                 bus == BUS_WRITE_RESPONSE);
+    cut_address = REG_CUT_RING;
+    if (cut_write)
+      cut_address = REG_INGRESS_CTRL;
+    else if (bus == BUS_PLL_READ)
+      cut_address = REG_PLL_CTRL;
+    delay_ns = 10.0 * fraction;
+    if (window == 3)
+      delay_ns += 10.0;
+    else if (window == 4)
+      delay_ns += 20.0;
+    wdata = {16'h0, 4'(2 + fifth_trials % 14), 3'b000, 3'(fifth_trials % 8), 6'(fifth_trials % 64)};
+    access = "PLL_STATUS read";
+    if (at == AT_READ)
+      access = "RING_CFG[6] read";
+    else if (at == AT_WRITE)
+      access = "RING_CFG[7] write";
+    fifth_trials++;
+    fifth_missed = 1'b0;
+
+    if (window != 0 && !cut_write && bus != BUS_PLL_READ)
+      reg_write(REG_CUT_RING, RING_CFG_PROGRAMMED);
+    resets = core_resets;
+    cut_done = 1'b1;
+    cut_slverr = 1'b0;
+    cut_rdata = '0;
+    second_ns = 0.0;
+
+    fork
+      begin
+        if (window != 0)
+          apb_transfer(cut_write, cut_address, 32'h0000_00ff, cut_rdata, cut_slverr, cut_done);
+      end
+      begin
+        fifth_marker(window);
+        start_ns = $realtime;
+        #(delay_ns);
+        fifth_pulse(width, fall_ns);
+        if (second_width > 0) begin
+          #(gap_ns);
+          fifth_pulse(second_width, second_ns);
+        end
+
+        // first core clock rise with ingress_tready high, then five apb_clk rises
+        do
+          @(core_tick);
+        while (in_core_reset);
+        up_ns = $realtime;
+        rises = 0;
+        while (rises < 5) begin
+          @(posedge apb_clk);
+          if ($realtime > up_ns) begin
+            rises++;
+            if (rises == 1)
+              rise1_ns = $realtime;
+          end
+        end
+        rise5_ns = $realtime;
+      end
+    join
+    cut_pready_ns = pready_rise_ns;
+
+    what = $sformatf("%s, %s, rst_n low over %0d core cycles from %0.3f ns after %s", fifth_group, bus_name(bus),
+                     width, delay_ns, marker_name(window));
+    if (second_width > 0)
+      what = {what, $sformatf(", then over %0d from %0.3f ns after it rose", second_width, gap_ns)};
+    what = {what, $sformatf(", core out of reset %0.3f ns before rise 1", rise1_ns - up_ns)};
+
+    // access at rise 5
+    register_checks++;
+    made = ($realtime <= rise5_ns + 0.001);
+    done = 1'b0;
+    slverr = 1'b0;
+    rdata = '0;
+    waits = 0;
+    if (!made)
+      fifth_miss($sformatf("%s: the access in flight ended %0.1f ns after rise 5, so no %s was set up there", what,
+                           $realtime - rise5_ns, access));
+    else begin
+      case (at)
+        AT_STATUS: apb_transfer(1'b0, REG_PLL_STATUS, '0, rdata, slverr, done);
+        AT_READ:   apb_transfer(1'b0, REG_READ_RING, '0, rdata, slverr, done);
+        default:   apb_transfer(1'b1, REG_WRITE_RING, wdata, rdata, slverr, done);
+      endcase
+      waits = apb_last_waits;
+    end
+    carried = 1'b0;
+    if (at == AT_STATUS) begin
+      fifth_status_trials++;
+      if (made && done && !slverr && rdata == 32'h1 && waits == 0)
+        fifth_status_right++;
+      else if (made)
+        fifth_miss($sformatf("%s: %s at rise 5 returned %h (apb_pslverr %0d, %0d wait states, apb_pready %0d), not 00000001 at once",
+                             what, access, rdata, slverr, waits, done));
+    end else begin
+      fifth_access_trials++;
+      if (made && !done)
+        fifth_miss($sformatf("%s: %s at rise 5 got no apb_pready", what, access));
+      else if (made && slverr)
+        fifth_miss($sformatf("%s: %s at rise 5 ended with apb_pslverr, read %h", what, access, rdata));
+      else if (made && at == AT_READ && rdata != RING_CFG_RESET)
+        fifth_miss($sformatf("%s: %s at rise 5 returned %h, not the reset value %h", what, access, rdata,
+                             RING_CFG_RESET));
+      else if (made)
+        carried = 1'b1;
+    end
+
+    // settle before the checks that follow
+    if (!(at == AT_STATUS && rdata == 32'h1) && !(at != AT_STATUS && done && !slverr)) begin
+      value = '0;
+      for (int n = 0; n < 20; n++) begin
+        reg_read(REG_PLL_STATUS, value);
+        if (value[1:0] == 2'b01)
+          break;
+      end
+      if (value[1:0] != 2'b01)
+        fifth_miss($sformatf("%s: PLL_STATUS %h, LOCK 1 and CORE_RESET 0 never read", what, value));
+    end
+
+    // the write at rise 5 read back, and a refused one has no effect
+    if (at == AT_WRITE && done) begin
+      reg_read(REG_WRITE_RING, value);
+      register_checks++;
+      if (!slverr && value != wdata) begin
+        fifth_miss($sformatf("%s: RING_CFG[7] read %h after the write of %h at rise 5", what, value, wdata));
+        carried = 1'b0;
+      end else if (slverr && value != RING_CFG_RESET)
+        fifth_miss($sformatf("%s: the refused write at rise 5 left RING_CFG[7] at %h", what, value));
+    end
+    if (carried)
+      fifth_access_done++;
+
+    // the access that rst_n met
+    if (window != 0) begin
+      register_checks++;
+      ended_first = (cut_pready_ns >= start_ns && cut_pready_ns <= fall_ns);
+      if (ended_first)
+        fifth_cut_ended++;
+      if (!cut_done)
+        fifth_miss($sformatf("%s: the access in flight got no apb_pready", what));
+      else if (bus == BUS_PLL_READ) begin
+        if (cut_slverr || cut_rdata[8:0] != PLL_CTRL_DEFAULT[8:0])
+          fifth_miss($sformatf("%s: PLL_CTRL read %h (apb_pslverr %0d), not %h", what, cut_rdata, cut_slverr,
+                               PLL_CTRL_DEFAULT));
+      end else begin
+        if (cut_slverr)
+          fifth_cut_refused++;
+        else
+          fifth_cut_taken++;
+        if ((window == 1 || window == 2) && !cut_slverr)
+          fifth_miss($sformatf("%s: the access in flight ended without apb_pslverr, read %h", what, cut_rdata));
+        else if (cut_slverr && !cut_write && cut_rdata != 0)
+          fifth_miss($sformatf("%s: the refused read in flight returned %h, not 0", what, cut_rdata));
+        else if (!cut_slverr && !cut_write && cut_rdata != RING_CFG_PROGRAMMED)
+          fifth_miss($sformatf("%s: the read in flight returned %h without apb_pslverr, not the programmed %h", what,
+                               cut_rdata, RING_CFG_PROGRAMMED));
+      end
+    end
+    if (cut_write) begin
+      reg_read(REG_INGRESS_CTRL, value);
+      register_checks++;
+      if (value != 0)
+        fifth_miss($sformatf("%s: INGRESS_CTRL read %h after the reset, the write in flight must not land", what,
+                             value));
+    end
+
+    register_checks++;
+    if (core_resets == resets)
+      fifth_miss({what, ": ingress_tready did not fall"});
+    reg_read(REG_RESET_STATUS, value);
+    register_checks++;
+    if (value[2:0] != 3'b001)
+      fifth_miss($sformatf("%s: RESET_STATUS read %h after the reset, not CORE alone", what, value));
+    reg_write(REG_RESET_STATUS, 32'h7);
+
+    if (fifth_missed) begin
+      fifth_misses++;
+      if (second_width > 0)
+        fifth_miss_gaps.push_back(gap_ns);
+    end
+  endtask
+
+  task automatic fifth_start(string group);
+    fifth_group = group;
+    fifth_trials = 0;
+    fifth_status_trials = 0;
+    fifth_status_right = 0;
+    fifth_access_trials = 0;
+    fifth_access_done = 0;
+    fifth_misses = 0;
+    fifth_cut_refused = 0;
+    fifth_cut_taken = 0;
+    fifth_cut_ended = 0;
+    fifth_miss_gaps.delete();
+  endtask
+
+  task automatic fifth_summary();
+    info($sformatf("core_reset: rise 5, %s: %0d trials, PLL_STATUS right %0d of %0d, accesses carried out %0d of %0d, %0d misses",
+                   fifth_group, fifth_trials, fifth_status_right, fifth_status_trials, fifth_access_done,
+                   fifth_access_trials, fifth_misses));
+  endtask
+
+  task automatic run_fifth_rise();
+    int    widths[] = '{1, 2, 3, 4, 5, 6, 7, 8, 300};
+    int    state_widths[] = '{1, 2, 4, 8};
+    int    bus;
+    int    first_width;
+    real   shift;
+    real   fraction;
+    real   gap;
+    string gaps;
+
+    info("core_reset: accesses set up at the fifth apb_clk rise after a core reset");
+    ingress_hold();
+    reset_track = 1'b1;
+    probe = null;
+    fifth_random = mix64(64'(data_seed) ^ 64'h0000_0005_5eed_0005);
+    reg_expect(REG_INGRESS_CTRL, 32'h0, 32'hffff_ffff, "INGRESS_CTRL before the accesses at rise 5");
+
+    // reset widths, bus idle
+    fifth_start("widths");
+    foreach (widths[i])
+      for (int j = 0; j < 2; j++)
+        for (int at = AT_STATUS; at <= AT_WRITE; at++)
+          fifth_trial(BUS_IDLE, widths[i], at, (real'(j) + fifth_fraction()) / 2.0);
+    fifth_summary();
+
+    // bus state at the fall of rst_n
+    fifth_start("bus states");
+    for (int state = BUS_READ_SETUP; state < BUS_STATES; state++)
+      foreach (state_widths[i]) begin
+        fifth_trial(state, state_widths[i], AT_STATUS, fifth_fraction());
+        fifth_trial(state, state_widths[i], ((state + i) % 2 == 1) ? AT_WRITE : AT_READ, fifth_fraction());
+      end
+    fifth_summary();
+    info($sformatf("core_reset: rise 5, bus states: core accesses in flight %0d refused, %0d carried out, %0d ended before rst_n fell",
+                   fifth_cut_refused, fifth_cut_taken, fifth_cut_ended));
+
+    // second pulse from 0 to 86 ns after the first rises, in 2 ns steps
+    fifth_start("two pulses");
+    for (int k = 0; k < 86; k++) begin
+      first_width = 1 + fifth_pick(5);
+      fraction = fifth_fraction();
+      gap = 2.0 * (real'(k / 2) + fifth_fraction());
+      if (k % 2 == 0)
+        fifth_trial(BUS_IDLE, first_width, AT_STATUS, fraction, 1 + (k / 2) % 5, gap);
+      else
+        fifth_trial(BUS_IDLE, first_width, (k % 4 == 3) ? AT_WRITE : AT_READ, fraction, 1 + (k / 2 + 2) % 5, gap);
+    end
+    fifth_summary();
+    gaps = "";
+    foreach (fifth_miss_gaps[i])
+      gaps = {gaps, $sformatf(" %0.1f", fifth_miss_gaps[i])};
+    if (fifth_miss_gaps.size() == 0)
+      info("core_reset: rise 5, two pulses: no miss with the second pulse from 0 to 86 ns after the first rose");
+    else
+      info($sformatf("core_reset: rise 5, two pulses: misses with the second pulse at (ns after the first rose):%s",
+                     gaps));
+
+    // 40 alignments 0.25 ns apart over one APB period, shared by two bus states
+    fifth_start("phases");
+    shift = fifth_fraction();
+    for (int k = 0; k < 20; k++)
+      for (int b = 0; b < 2; b++) begin
+        bus = (b == 0) ? BUS_READ_SETUP : BUS_WRITE_FIRST;
+        fraction = (real'(2 * k + b) + shift) / 40.0;
+        fifth_trial(bus, 1, AT_STATUS, fraction);
+        fifth_trial(bus, 1, (k % 2 == 1) ? AT_WRITE : AT_READ, fraction);
+      end
+    fifth_summary();
+
+    reg_write(REG_WRITE_RING, RING_CFG_RESET);
+    reset_track = 1'b0;
+    core_resets = 0;
+    reg_expect(REG_INGRESS_CTRL, 32'h0, 32'hffff_ffff, "INGRESS_CTRL after the accesses at rise 5");
+    reg_expect(REG_RESET_STATUS, 32'h0, 32'h7, "RESET_STATUS after the accesses at rise 5");
+    check_errors("after the accesses at rise 5");
+    check_table("after the accesses at rise 5");
+  endtask
+
+  // ==========================================================================
   // Run: core_reset
   // ==========================================================================
 
@@ -2910,6 +3344,7 @@ module bba_tile_tb;
     data_mode = 0;
     run_cut_access();
     run_core_restart_cut();
+    run_fifth_rise();
     pll_relock(pll_ctrl_changed, "PLL_CTRL away from its defaults");
     reset_setup();
     reset_traffic(0, 1);
