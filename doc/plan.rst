@@ -283,8 +283,11 @@ through the sign-off command in twelve runs. Table 5 lists them.
    * - test=core_reset
      - register accesses cut by core resets of 1 to 20 cycles or begun just after
        one, accesses whose setup phase starts at the second to fourth apb_clk
-       rise after a core reset and is cut by a second one of 1 to 8 cycles, then
-       rst_n alone in traffic, with an access in the first cycle after it (R7)
+       rise after a core reset and is cut by a second one of 1 to 8 cycles,
+       PLL_STATUS reads and core register accesses set up at the fifth apb_clk rise
+       after core resets of 1 to 8 and 300 cycles, with an access on the bus, after
+       two close resets and over 40 phases, then rst_n alone in traffic, with an
+       access in the first cycle after it (R7)
    * - test=apb_reset
      - accesses begun in the first cycle after apb_rst_n and cut in their setup
        phase by core resets of 1 to 8 cycles, apb_rst_n alone, with changed PLL
