@@ -2963,7 +2963,7 @@ module bba_tile_tb;
   endfunction
 
   // 0 idle, 1 setup phase, 2 first access cycle, 3 second access cycle,
-  // 4 third access cycle (PLL_CTRL), 5 apb_pready cycle
+  // 4 fourth access cycle (PLL_CTRL), 5 apb_pready cycle
   function automatic int bus_window(int bus);
     case (bus)
       BUS_IDLE:                          return 0;
@@ -2984,7 +2984,7 @@ module bba_tile_tb;
       BUS_WRITE_SETUP:   return "INGRESS_CTRL write in its setup phase";
       BUS_WRITE_FIRST:   return "INGRESS_CTRL write in its first access cycle";
       BUS_WRITE_SECOND:  return "INGRESS_CTRL write in its second access cycle";
-      BUS_PLL_READ:      return "PLL_CTRL read in its third access cycle";
+      BUS_PLL_READ:      return "PLL_CTRL read in its fourth access cycle";
       BUS_READ_RESPONSE: return "RING_CFG[5] read in its apb_pready cycle";
       default:           return "INGRESS_CTRL write in its apb_pready cycle";
     endcase
@@ -3063,7 +3063,7 @@ module bba_tile_tb;
     if (window == 3)
       delay_ns += 10.0;
     else if (window == 4)
-      delay_ns += 20.0;
+      delay_ns += 30.0;
     wdata = {16'h0, 4'(2 + fifth_trials % 14), 3'b000, 3'(fifth_trials % 8), 6'(fifth_trials % 64)};
     access = "PLL_STATUS read";
     if (at == AT_READ)
