@@ -346,3 +346,11 @@ own. Its reason is the failing cases of runs test=apb_reset and test=core_reset
 after it when the APB domain had just left its own reset, or had just seen an earlier
 core reset end. It changes the top level alone, and the top was laid out again
 (layout T10).
+
+A fourth change, at commit fc57859, removes that handshake. The core end now waits on
+the bridge's own synchronized view of the core reset, low then high after its reset.
+Its reason is the figure of the interface specification, section 8.2: with a core
+register access in flight at a short core reset, the bridge acknowledged one APB cycle
+late, so the APB domain saw the end of the reset at the sixth apb_clk rise, and a second
+core reset as the first handshake ended took about eight APB cycles. It changes the top
+level alone, and the top was laid out again (layout T11).
