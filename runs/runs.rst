@@ -850,6 +850,116 @@ of its own.
      - 0 judged markers
      -
      - w4_release.rst
+   * - B6
+     - fc57859
+     - bba_tile
+     - bench with the fifth-rise trials (a18c6db): test=core_reset fails 90 of 292 trials on the RTL of release 1.2 for each of seeds 1 to 3, and passes on fc57859 with seeds 1 to 3; every other run passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - t11_reset_view.rst
+   * - T11
+     - fc57859
+     - bba_tile
+     - GDS, ECO, with the core port waiting on the bridge's view of the core reset
+     - +34.1 (flow)
+     - 0
+     - +11.8 (flow, FF)
+     - 0
+     - 0 router markers
+     - 89,780 placed, 72%
+     - t11_reset_view.rst
+   * - F11
+     - fc57859
+     - both
+     - flat timing and own checks on T11: every unit port budget met (done_ready +12.5, write requests +13.5, scan outputs +6.4 ps), insertion 475.8 ps, skew 49.1 ps, unit pins 13.2 ps
+     - +22.2
+     - 0
+     - +7.1 (FF)
+     -
+     -
+     -
+     - t11_reset_view.rst
+   * - PT5
+     - fc57859
+     - bba_tile
+     - forwarded clock (-42.5 ps SS, -29.7 ps FF) and port timing on T11
+     -
+     -
+     -
+     -
+     -
+     -
+     - t11_reset_view.rst
+   * - C2
+     - fc57859
+     - bba_tile
+     - partial run on T11: size, structure, crossings, electrical, parasitics, slack, corners, clocks, routing, record pass
+     - +35.5
+     - 0
+     - +11.6
+     -
+     -
+     - 56,354 synthesized
+     - t11_reset_view.rst
+   * - W5
+     - 14136d0
+     - both
+     - make signoff from a clean checkout: own checks PASS, U12 passes, V12 fails on its record check alone, so make stops before the top's hand-off
+     - +34.1 (flow)
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 216,212 routed
+     - t11_reset_view.rst
+   * - U12
+     - 14136d0
+     - stream_unit
+     - whole sign-off at the release bars, SIGNOFF PASS (29 checks), the figures of U11
+     - +3.0
+     - 0
+     - +3.5
+     -
+     - 0 judged markers
+     - 13,031 logic
+     - t11_reset_view.rst
+   * - V12
+     - 14136d0
+     - bba_tile
+     - whole sign-off at the release bars, SIGNOFF FAIL: 29 checks pass, record fails (excepted endpoints 270, recorded as 300)
+     - +35.5
+     - 0
+     - +11.6
+     -
+     - 0 judged markers
+     - 56,277 logic
+     - t11_reset_view.rst
+   * - PT6
+     - 14136d0
+     - bba_tile
+     - port timing on the build of run W5: every figure equals run PT5's
+     -
+     -
+     -
+     -
+     -
+     -
+     - t11_reset_view.rst
+   * - D8
+     - 14136d0
+     - bba_tile
+     - DRC on further window draws of T11 (seeds 1 and 2), pass; with V12's default draw 517 of 1,568 windows
+     -
+     -
+     -
+     -
+     - 0 judged markers
+     -
+     - t11_reset_view.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
