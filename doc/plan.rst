@@ -352,5 +352,5 @@ the bridge's own synchronized view of the core reset, low then high after its re
 Its reason is the figure of the interface specification, section 8.2: with a core
 register access in flight at a short core reset, the bridge acknowledged one APB cycle
 late, so the APB domain saw the end of the reset at the sixth apb_clk rise, and a second
-core reset as the first handshake ended took about eight APB cycles. It changes the top
+core reset as the first handshake returned to zero was seen late too. It changes the top
 level alone, and the top was laid out again (layout T11).

@@ -6,8 +6,8 @@
 Baseband Accelerator Tile: Release Notes
 =============================================
 
-1 Release 1.2
-=============
+1 Release 1.3 Candidate
+=======================
 
 The baseband accelerator tile is a dataflow accelerator for one 100 MHz carrier of a
 5G base-station uplink, in ASAP7 at 983.04 MHz. Antenna samples stream in on a 64-bit
@@ -17,92 +17,106 @@ streaming units (stream_unit, two complex MAC lanes and five 256x64 SRAMs each) 
 the kernels around the top level (bba_tile: scheduler, 9x8 read and write crossbars,
 ring-buffer writer, egress reader, APB registers and the PLL).
 
-Release 1.2 is commit 0d6d871. One make signoff from a clean checkout of that commit,
-into an empty build folder, rebuilt both levels and signed them off: Table 1 gives its
-runs, each recorded under runs/.
+The release 1.3 candidate is commit 14136d0. It is **not signed off**: one make signoff
+from a clean checkout of that commit, into an empty build folder, rebuilt both levels,
+passed every own check and signed off the streaming unit, but the top level's run ended
+in SIGNOFF FAIL on its record check alone. The count of excepted endpoints, which the
+record holds exactly, moved from 300 to 270 with the mend. The record must be renewed
+by a run with --record, and the top's release run then repeated. Release 1.2 (commit
+0d6d871, run W4) is the last release signed off at both levels. Table 1 gives the runs
+of the candidate, each recorded under runs/.
 
-.. list-table:: Table 1. Sign-off of release 1.2
+.. list-table:: Table 1. Sign-off of the release 1.3 candidate
    :header-rows: 1
 
    * - Run
      - What ran
      - Verdict
-   * - W4
-     - make signoff from a clean checkout at 0d6d871: both levels to GDS (the unit's
-       layout of release 1.0, the top's layout T10), flat timing, scan shift,
+   * - W5
+     - make signoff from a clean checkout at 14136d0: both levels to GDS (the unit's
+       layout of release 1.0, the top's layout T11), flat timing, scan shift,
        four-state reset, floorplan and PLL routing checks, Vt share, forwarded clock,
-       then U11, V11 and the hand-off
+       then U12, V12 and the hand-off
      - every own check passes; FLAT TIMING PASS
-   * - U11
+   * - U12
      - stream_unit, whole sign-off at the release bars, both modes
      - SIGNOFF PASS, 29 checks passed
-   * - V11
-     - bba_tile, whole sign-off at the release bars, both modes, after U11 in the same
+   * - V12
+     - bba_tile, whole sign-off at the release bars, both modes, after U12 in the same
        build folder
-     - SIGNOFF PASS, 30 checks passed
-   * - PT3, PT4
-     - port timing on layout T10 (commit 87e2a83, and commit 0d6d871 on the build of
-       run W4)
-     - figures in the integration notes, section 2, the same in both runs
-   * - D6, D7
-     - DRC on further window draws of the top's layout T10 (seeds 1 and 2, and seed 3
-       after the release commit on the same build)
+     - SIGNOFF FAIL: 29 checks passed, record failed (excepted endpoints 270,
+       recorded as 300)
+   * - F11, PT5, C2
+     - flat timing, forwarded clock, port timing and a partial sign-off run on layout
+       T11 (commit fc57859, the RTL and layout of the release)
+     - pass; port timing figures in the integration notes, section 2
+   * - B6
+     - the trials at the fifth apb_clk rise after a core reset in run
+       test=core_reset, on the RTL of release 1.2 and on the mended RTL
+     - fail on release 1.2 (90 of 292 trials for each of three seeds), pass on
+       release 1.3
+   * - D8
+     - DRC on further window draws of the top's layout T11 (seeds 1 and 2), on the working build, whose final layout is byte for
+       byte that of run W5
      - pass, no judged marker
    * - D1, D3
      - DRC on three further window draws of the unit (commits f552863 and 7e452ef,
        the same unit layout)
      - pass, no judged marker
-   * - B5
-     - the reset cases A and B of runs test=apb_reset and test=core_reset, on the RTL
-       of release 1.1 and on the mended RTL
-     - fail on release 1.1 (8 FAIL lines each), pass on release 1.2
    * - M2
      - formal proofs for the five surviving mutants (commit 103e5c2)
      - every proof passes, every bad case fails; the whole-miter proof of E undecided
 
-1.1 Changes from Release 1.1
+1.1 Changes from Release 1.2
 ----------------------------
 
-Release 1.1 was commit 5b5490f (run W3), and release 1.0 commit b2d4e8d (run W2).
-Release 1.2 changes the following:
+Release 1.2 was commit 0d6d871 (run W4). The release 1.3 candidate changes the
+following:
 
-- The APB bridge and the core port end the register handshake's reset with a
-  four-phase handshake of their own (commit 87e2a83). A core reset of any width that
-  begins between the setup phase of a core register access and the cycle in which the
-  core domain carries it out ends the access with apb_pslverr = 1, and the access is
-  never carried out, also in the first APB cycle after an APB reset and as the APB
-  domain first sees an earlier core reset end. Release 1.1 carried out such an access
-  after a short core reset in those two cases, and still ended it with
-  apb_pslverr = 1. The interface specification, section 8.2, states the rule.
-- The top's flow buffers each unit output at its pin (commit 7db0f69). In the flat run
-  on the new top layout T10 every unit port group meets its budget (run F10), where
-  release 1.1 overran the output budgets by up to 3.4 ps at SS and the scan outputs by
-  6.2 ps in shift mode.
-- The top's layout (T10) and its views. The unit's netlist, layout and views are byte
-  for byte those of release 1.0 but for its GDS checksum.
-- The testbench's runs test=apb_reset and test=core_reset hold cases A and B (commit
-  b840bb8), which fail on release 1.1.
-- The interface specification, Table 8.1, states PLL_CTRL.BW's only rated value and
-  that a write that changes a PLL_CTRL field drops LOCK and holds the core in reset
-  until the PLL locks again (commit c77260c), with no change to the design.
+- The core port of the register handshake waits on the bridge's own synchronized view
+  of the core reset, low after its reset and then high, in place of the four-phase
+  handshake of release 1.2 (commit fc57859). The APB domain sees the end of a core
+  reset within the five APB cycles of the interface specification, section 8.2, in
+  every bus state and after two short core resets close together, so a PLL_STATUS
+  read or a core register access set up at the fifth apb_clk rise after the core
+  domain leaves reset reads CORE_RESET = 0 or is carried out. Release 1.2 saw the end
+  one APB cycle late with a core access in flight at the reset, and late also after a
+  second reset that began as the handshake of the first returned to zero. A core register
+  access cut by a core reset still ends with apb_pslverr = 1 and is never carried out.
+- The top's layout (T11) and its views. The unit's netlist, layout and views are byte
+  for byte those of release 1.2 but for the unit's GDS checksum.
+- The testbench's run test=core_reset holds 292 trials at the fifth apb_clk rise after
+  a core reset (commit a18c6db), which fail on release 1.2.
+
+1.2 Release 1.2
+---------------
+
+Release 1.2 (commit 0d6d871, run W4) ended a core register access cut by a short core
+reset with apb_pslverr = 1 and never carried it out, also in the first APB cycle after
+an APB reset and as the APB domain first sees an earlier core reset end (cases A and B
+of commit b840bb8, which fail on release 1.1). Its top's flow buffers each unit output
+at its pin, so that every unit port group meets its budget in the flat run, where
+release 1.1 (commit 5b5490f, run W3) overran the output budgets by up to 3.4 ps at SS
+and the scan outputs by 6.2 ps in shift mode. Release 1.0 was commit b2d4e8d (run W2).
 
 2 Views
 =======
 
 make handoff-stream_unit handoff-bba_tile builds every view from the committed
 sources into build/handoff, with a manifest of checksums and sizes in each folder
-(Baseband Accelerator Tile: Integration, section 1). The manifests below are those
-that run W4 wrote at the release commit 0d6d871. Each line gives the SHA-256 checksum,
-the size in bytes and the view. Against release 1.1, the unit's views and the PLL's are
-byte for byte the same but for the unit's GDS, whose checksum differs (the unit's
-netlist and SPEF have the checksums of releases 1.0 and 1.1; the GDS contents were
-not compared), and every view of the top is new.
+(Baseband Accelerator Tile: Integration, section 1). The manifests below are those of
+the candidate commit 14136d0 in the build of run W5; the top's were written by make
+handoff-bba_tile in the same clone after the top's run had stopped. Each line gives the
+SHA-256 checksum, the size in bytes and the view. Against release 1.2, the unit's views
+and the PLL's are byte for byte the same but for the unit's GDS, whose checksum differs
+(the GDS contents were not compared), and every view of the top is new. The manifests
+of release 1.2 are in these notes at commit 9c77272.
 
 .. code-block:: text
 
    # Generated by scripts/handoff_manifest.py from build/handoff/stream_unit
-   # commit 0d6d871
-   9195999973e498ef291f0c39f38974292d5861ca284586d7eff123241b055a33      30679288  stream_unit.gds
+   # commit 14136d0
+   c052df59b20ec08918ebe078292b87ebe150a84dba701dfaa715e2ac7dfe0ce9      30679288  stream_unit.gds
    c314117d5640e6a544646bae780232dbda19a8ff6d7690989a4f314fab75ddfa         76877  stream_unit.lef
    b0a5f90d73fed4ae217696e6643b94a13a5757254803b74d67beda8ff54a8807      20792686  stream_unit.spef
    11cfb65c14ef7f7dd31171d628191c616789d581a36e719951f1be65fc541ca2       7481729  stream_unit.v
@@ -112,30 +126,30 @@ not compared), and every view of the top is new.
    c8f2079aaa0ad84450cee047bd54c0c907ec334ccc4099b2c0d07982899ea850       1227058  stream_unit_ss.lib
    2c7ca1187144e579ad3cdc7a7ba435a13eec94846debf001ce9c61ecbfe9eca5       1266185  stream_unit_tt.lib
    # Generated by scripts/handoff_manifest.py from build/handoff/bba_pll
-   # commit 0d6d871
+   # commit 14136d0
    791b8d9d23a75e58f7987b67c164ea175b6547bafa559f993fbed2fb91cd53f0          4131  bba_pll.lef
    43362f5b372470129799555ac5db4f5f8664fc10dcd5d55869510b79b3e5e3ef          4579  bba_pll_ff.lib
    aad7b45514c2285f30c8d0967a4776fd6ac73dbfb6ec393fd0f4b1a8e9f11631          2039  bba_pll_model.sv
    db42580a6b65b1f69060861a5d1b7e3b4267ed8022f3d71358310986ebac935e          4587  bba_pll_ss.lib
    92dce827cedc5693cfbf8b8f8f1e08dfca5af5d6253e54fe48da2f9b45cda224          4578  bba_pll_tt.lib
    # Generated by scripts/handoff_manifest.py from build/handoff/bba_tile
-   # commit 0d6d871
-   c50fcdd8a50a2c22e43dc6168cf13318a080786d785b7730e8f4b939eb777a8d     262621108  bba_tile.gds
-   97ca56a236b867f856ec5f929b18f9292606b333a48afdc5a0f3566daf6015da         68953  bba_tile.lef
-   2df899ee3a296a1dab672fcf28a9f624b5c3e7dfb397d8799eb39c55865367eb     150067669  bba_tile.spef
-   eae77b21ff30193689a04693317c2c792291f2964e6b807261b50f64d4fe7126      66547725  bba_tile.v
-   96cdb0aecb03f600e5267c2bd408956c778864731a467d6e1448b9d406de0c6b        273513  bba_tile_ff.lib
-   79d1e78042933a8296bb202cd0daafdf3d1e63340280e145d1af039ae17d3c1c        154313  bba_tile_func.sdc
-   df5f669fe752fec4bdfa7dc8f63a0073e610137d66e06d3f075874f801cc0964        144037  bba_tile_shift.sdc
-   2da3393ae047ad61cd4db3c153e63b1889e295b5a50cae7e5eb6476c9afd9ba9        276643  bba_tile_ss.lib
-   f4bd542f817a7d55e169f7e380c1243b51ae120479272583e3baa193d87ebf29        274520  bba_tile_tt.lib
+   # commit 14136d0
+   fc659c340ebe3e132777e757607d106dd4a604bd9179ea8e08fcd349458952b9     261200986  bba_tile.gds
+   92e1c551a4482236301924959cad5a866900c73ddfa0edd1680b4265931e0834         68953  bba_tile.lef
+   047b2735eac3d803b87c748ca28b067992a9fbb83e39f63c08f5027440f60c03     148601144  bba_tile.spef
+   f60d21318b698b8e687428a70d43c83f853cd412ba18be79c69114efa9bafe64      66543446  bba_tile.v
+   2288a5274610c002fa010959061ff045e027578d714dab1193f2ae19745d2486        271027  bba_tile_ff.lib
+   b1a2efe7b3ff95727b7245adeb3c051c29a4422a0c0b0c33b47ee674d0adc6c9        153695  bba_tile_func.sdc
+   96a0cc6e2594a47ca8a3bfa953d5a666846455b2a1b6c3aecc9811872cb1b4d0        144037  bba_tile_shift.sdc
+   0e1e69c056fb4de0726ed71173bf9bf234953f261f794ff9ac5c9c2e82f41dea        273999  bba_tile_ss.lib
+   e24236696ce61bf948b6d623fd79ee40499db32e7df82d2a598dbeed2fda0f20        269482  bba_tile_tt.lib
 
 3 Limits as Signed
 ==================
 
 The limits of both levels are the specification's, locked in signoff/, with the
 planned sizes corrected at trial synthesis and the die-area goals added at the freeze
-(plan, section 8). Table 2 lists the main ones with the figures of runs U11 and V11.
+(plan, section 8). Table 2 lists the main ones with the figures of runs U12 and V12.
 
 .. list-table:: Table 2. Main limits and the figures of the release build
    :header-rows: 1
@@ -145,13 +159,13 @@ planned sizes corrected at trial synthesis and the die-area goals added at the f
      - bba_tile
    * - Planned cells (sign-off setting, bar)
      - 13,000 (26,000, 39,000): 13,031 logic cells
-     - 56,000 (112,000, 168,000): 56,783 logic cells
+     - 56,000 (112,000, 168,000): 56,277 logic cells
    * - Die area goal
      - at most 12,000 um2: 11,548 um2
      - at most 158,000 um2: 153,002 um2
    * - core_clk at SS, 5% OCV, 30 ps uncertainty
      - 1.01725 ns: setup +3.0 ps, hold +3.5 ps
-     - 1.01725 ns: setup +21.3 ps, hold +11.1 ps
+     - 1.01725 ns: setup +35.5 ps, hold +11.6 ps
    * - IR drop
      - at most 0.5%: 0.224% VDD, 0.229% VSS
      - at most 1.5%: 1.28% VDD, 1.12% VSS, 0.23% VDD_PLL
@@ -199,38 +213,50 @@ The following are known and not closed. Each is also listed in the README.
 - Survivors C and D are proved equivalent only in the cycles in which their outputs are
   sampled and from a zero power-up state, and B's bound is proved for one unit behind
   its own crossbar slice.
-- The sign-off command's register pairing is no full proof at either level: 2,793 of
-  25,757 compare points at the top and 396 of 11,375 in the unit rest on 20,000
-  random cycles (runs V11 and U11).
+- The sign-off command's register pairing is no full proof at either level: 1,197 of
+  25,748 compare points at the top and 396 of 11,375 in the unit rest on 20,000
+  random cycles (runs V12 and U12).
 - The DRC deck runs on a drawn share of the windows: four draws of the unit cover 74
   of its 132 windows (runs D1 and D3, on the unit's layout, unchanged since release
-  1.0), and four draws of the top's layout T10 cover 593 of its 1,568 (the default
-  draw of run V11, seeds 1 and 2 of run D6 and seed 3 of run D7), each with no judged
-  marker. The other windows are judged by no run.
+  1.0), and three draws of the top's layout T11 cover 517 of its 1,568 (the default
+  draw of run V12 and seeds 1 and 2 of run D8), each with no judged marker. The other
+  windows are judged by no run.
 - Flat timing uses one extraction corner for SS and FF, as the flow's reports do.
 - The bump array is the project's assumption, and the drop analysis feeds each unit
   strap at its ends and middle, so the top's drop depends on that model of the units.
 - The SRAM has only a typical view, taken at 1.4 times its delays at SS, so figures on
   SRAM paths are estimates. The PLL's views are written from the specification.
 - The assertions' reset flag relies on the simulator keeping declared start values.
-- The reset cases start their pulses on core clock falls only and do not sweep the
-  phase between the core and APB clocks. They allow either outcome for a core reset
+- The cut-access and restart cases start their pulses on core clock falls only and do
+  not sweep the phase between the core and APB clocks. They allow either outcome for a core reset
   that begins after the first cycle of the access phase, where they check only that
   the write is not seen after the reset, and for an access that starts after rst_n
   has risen but before the APB domain has seen the end of the reset. The trials that
   start an access just after a short core reset use nine of the twenty widths. The
   trials of commits f73cfa1 and c97f3fe (run B4) reach the bridge's abort before it
   raises a request; the bridge's wait in that state for an earlier acknowledge to
-  fall stays uncovered (runs B4 and V11).
+  fall stays uncovered (runs B4 and V12).
 - Cases A and B (commit b840bb8) step the second pulse through the setup phase in 1 ns
   steps with widths of 1 to 8 core cycles and do not control the clock phase, and
   case A uses one APB reset width. In case B the accesses that start at the second
   and third apb_clk rise after the 40-cycle reset are refused by the bridge before the
-  second pulse reaches it, so that only those from the fourth rise reach the reset
-  handshake. A read carried out behind an error could not be seen, since the register
-  read has no side effect.
+  second pulse reaches it, so that only those from the fourth rise reach the core
+  port's refusal. A read carried out behind an error could not be seen, since the
+  register read has no side effect.
+- The trials at the fifth apb_clk rise after a core reset (run B6) sweep the clock
+  phase over one APB period only for pulses of one core cycle and two bus states; the
+  idle bus gets two random offsets for each width, and the bus-state group leaves out
+  the 300-cycle reset. The read at the fifth rise can only show the register's reset
+  value, since the core reset has just cleared it. A reset that falls in the second
+  access cycle meets an access that the core has already carried out, so either ending
+  is allowed there. The two-pulse offset counts from the first rst_n rise.
+- The core port leaves its refusal a few core cycles after the bridge sees the end of
+  a core reset, and a request raised after that reaches it two APB cycles later at the
+  soonest. That order holds for the clocks of the specification; a much slower
+  core_clk would only end such a request with an error, never carry out one raised
+  before the reset.
 - The survivor proofs come from runs M2 and M3, before release 1.0's bridge was
-  mended, on modules that neither mend of the bridge changes.
+  mended, on modules that no mend of the bridge changes.
 
 6 Since Release 1.2
 ===================

@@ -10,56 +10,60 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-Release 1.2 (commit 0d6d871) is **signed off** at both levels: one make signoff from a
-clean checkout (run W4) ended in SIGNOFF PASS for the streaming unit (run U11, 29
-checks) and the top level (run V11, 30 checks), in both modes, after every own check
-passed. A core register access cut by a core reset of any width that begins between its
-setup phase and the cycle in which the core domain carries it out ends with apb_pslverr
-= 1 and is never carried out, also just after an APB reset and just after an earlier
-core reset (the testbench's cases A and B, which fail on release 1.1); the bridge and
-the core port end the register handshake's reset with a four-phase handshake of their
-own. The top's flow buffers each unit output at its pin, and flat timing across both
-levels meets every unit port budget. The top's layout is T10 and the unit's that of
-release 1.0. The picture is of layout T10. Every figure below comes from a run in
-[runs/](runs/runs.rst) at the commit named.
+Release 1.2 (commit 0d6d871, run W4) is the last release **signed off** at both levels.
+Commit 14136d0 mends the end of a core reset on the APB side: the APB domain now sees it
+within the five APB cycles of the interface specification, section 8.2, whatever the
+bus was doing when the reset began and also after two short core resets close together,
+so a PLL_STATUS read or a core register access set up at the fifth apb_clk rise after
+the core domain leaves reset reads CORE_RESET = 0 or is carried out (the trials of run
+B6, which fail on release 1.2). A core register access cut by a core reset still ends
+with apb_pslverr = 1 and is never carried out. One make signoff from a clean checkout
+of 14136d0 (run W5) passed every own check and ended in SIGNOFF PASS for the streaming
+unit (run U12, 29 checks), but the top level's run V12 ended in **SIGNOFF FAIL** on the
+record check alone: 29 checks passed, and the count of excepted endpoints, 270, no
+longer matched the 300 in runs/signoff.csv. A run with --record (run R4) must renew the
+record, and the top's release run must then be repeated, so the top at this commit is
+**not signed off**.
+The top's layout is T11 and the unit's that of release 1.0. The picture is of layout
+T11. Every figure below comes from a run in [runs/](runs/runs.rst) at the commit named.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U11 | 0d6d871 |
-| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, both modes, after the unit's own run in the same build | V11 | 0d6d871 |
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U11 | 0d6d871 |
-| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +21.3 ps, hold +11.1 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V11 | 0d6d871 |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W4 | 0d6d871 |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 482.6 ps (SS), 295.3 ps (FF) | W4 | 0d6d871 |
-| Clock skew across both levels | at most 100 ps | 63.7 ps (SS), 34.5 ps (FF) at flops and SRAMs | W4 | 0d6d871 |
-| Spread at the unit clock pins | 25 ps | 10.4 ps (SS), 8.6 ps (FF) | W4 | 0d6d871 |
-| Unit port budgets in the flat run | 200 ps in, 150 ps out | every group within its budget: inputs keep 13.4 ps or more and outputs 12.6 ps or more at SS, scan outputs 7.0 ps in shift mode (Integration, section 4) | W4, F10 | 0d6d871, 87e2a83 |
-| Forwarded clock core_clk_out | offset stated for integration | -21.4 ps (SS) and -14.7 ps (FF) from the register mean, 34.1 ps slack on its check at SS (make forwarded-clock) | W4 | 0d6d871 |
-| Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 105.4, 79.9 and 25.2 ps to spare at SS (make port-timing, Integration, section 2) | PT4, PT3 | 0d6d871, 87e2a83 |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U11, V11 | 0d6d871 |
-| Testbench | every run passes | 12 of 12 runs pass, with the reset cases of runs B3, B4 and B5 (cases A and B fail on release 1.1); gate-level runs 24 of 24 | V11, B5 | 0d6d871, b840bb8 |
-| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile); 99.1% and 98.2% (unit) | V11, U11 | 0d6d871 |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U11, M2 | 0d6d871, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V11, M2 | 0d6d871, 103e5c2 |
-| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U11 | 0d6d871 |
-| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,783 logic cells (buffers and ties aside) | V11 | 0d6d871 |
-| Routed cells, whole tile | about 226,000 (first estimate) | 217,597: 8 x 15,804 in the units and 91,165 at the top (flow summaries, fill and taps aside) | W4 | 0d6d871 |
-| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U11 | 0d6d871 |
-| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V11 | 0d6d871 |
-| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 6.3% of 91,165 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W4 | 0d6d871 |
-| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W4 | 0d6d871 |
-| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W4 | 0d6d871 |
-| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W4 | 0d6d871 |
-| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,124,073 (make check-pll-routing) | W4 | 0d6d871 |
-| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V11 | 0d6d871 |
-| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U11 | 0d6d871 |
-| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V11 | 0d6d871 |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U11, D1, D3 | 0d6d871, f552863, 7e452ef |
-| DRC, LVS and routing, top | clean | clean, 0 router markers; the default draw and three further draws of 314 windows (seeds 1 to 3) pass with 0 judged markers and cover 593 of 1,568 windows | V11, D6, D7 | 0d6d871, 87e2a83, a5d3a1a |
-| Scan shift through every chain | passes | 8 top chains, each through its unit's 4 chains, and the unit's 4 chains alone (make check-scan-shift) | W4 | 0d6d871 |
-| No control output unknown after reset | passes | passes (make check-reset-x) | W4 | 0d6d871 |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U12 | 14136d0 |
+| Sign-off, bba_tile | SIGNOFF PASS | **SIGNOFF FAIL** at the release bars: 29 checks pass, the record check fails on excepted endpoints (270, recorded 300); the record not yet renewed and the release run not repeated (open) | V12 | 14136d0 |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U12 | 14136d0 |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +35.5 ps, hold +11.6 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V12 | 14136d0 |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W5 | 14136d0 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 475.8 ps (SS), 293.3 ps (FF) | W5 | 14136d0 |
+| Clock skew across both levels | at most 100 ps | 49.1 ps (SS), 28.1 ps (FF) at flops and SRAMs | W5 | 14136d0 |
+| Spread at the unit clock pins | 25 ps | 13.2 ps (SS), 10.1 ps (FF) | W5 | 14136d0 |
+| Unit port budgets in the flat run | 200 ps in, 150 ps out | every group within its budget: inputs keep 12.5 ps or more and outputs 13.5 ps or more at SS, scan outputs 6.4 ps in shift mode (Integration, section 4) | W5 | 14136d0 |
+| Forwarded clock core_clk_out | offset stated for integration | -42.5 ps (SS) and -29.7 ps (FF) from the register mean, 66.4 ps slack on its check at SS (make forwarded-clock) | W5 | 14136d0 |
+| Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 39.8, 59.4 and 40.5 ps to spare at SS (make port-timing, Integration, section 2) | PT6 | 14136d0 |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U12, V12 | 14136d0 |
+| Testbench | every run passes | 12 of 12 runs pass, with the 292 trials at the fifth apb_clk rise after a core reset (run B6; 90 of them fail on release 1.2) and cases A and B (run B5; they fail on release 1.1); gate-level runs 24 of 24 | V12, B6 | 14136d0, fc57859 |
+| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile); 99.1% and 98.2% (unit) | V12, U12 | 14136d0 |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U12, M2 | 14136d0, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V12, M2 | 14136d0, 103e5c2 |
+| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U12 | 14136d0 |
+| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,277 logic cells (buffers and ties aside) | V12 | 14136d0 |
+| Routed cells, whole tile | about 226,000 (first estimate) | 216,212: 8 x 15,804 in the units and 89,780 at the top (flow summaries, fill and taps aside) | W5 | 14136d0 |
+| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U12 | 14136d0 |
+| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V12 | 14136d0 |
+| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 6.5% of 89,780 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W5 | 14136d0 |
+| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W5 | 14136d0 |
+| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W5 | 14136d0 |
+| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W5 | 14136d0 |
+| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,095,374 (make check-pll-routing) | W5 | 14136d0 |
+| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V12 | 14136d0 |
+| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U12 | 14136d0 |
+| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V12 | 14136d0 |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U12, D1, D3 | 14136d0, f552863, 7e452ef |
+| DRC, LVS and routing, top | clean | clean, 0 router markers; the default draw and two further draws of 314 windows (seeds 1 and 2) pass with 0 judged markers and cover 517 of 1,568 windows of layout T11 | V12, D8 | 14136d0 |
+| Scan shift through every chain | passes | 8 top chains, each through its unit's 4 chains, and the unit's 4 chains alone (make check-scan-shift) | W5 | 14136d0 |
+| No control output unknown after reset | passes | passes (make check-reset-x) | W5 | 14136d0 |
 
 ## Use
 
@@ -77,10 +81,10 @@ levels, checks the floorplan and scan targets, and shows the bump generator, the
 timing script, the port timing script and the hand-off manifest failing on their bad
 cases. Make runs three targets at a time, so that the sign-off command's checks run
 beside synthesis and placement, and the layout steps take four threads each. A fresh
-clone ran .ci/run with an empty HOME in 8 minutes 57 seconds at commit 0d6d871, beside
-the top's sign-off run V11 (run record runs/w4_release.rst, section 5). A full
-make signoff from a clean checkout takes about 2 hours 23 minutes with THREADS=8 (run
-W4). Other targets:
+clone ran .ci/run with an empty HOME in 12 minutes 12 seconds at commit 14136d0, beside
+the streaming unit's sign-off run U12 (run record runs/t11_reset_view.rst, section 6). A
+full make signoff from a clean checkout took 2 hours 17 minutes with THREADS=8 up to the
+top's record check (run W5); the hand-off views took 27 s more. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -114,31 +118,39 @@ W4). Other targets:
 
 ## Closed and open
 
-The RTL is frozen at commit d2624e6 (Plan, section 8). Three changes have been made since.
+The RTL is frozen at commit d2624e6 (Plan, section 8). Four changes have been made since.
 Commit 81a1148 touches assertions alone and leaves both synthesized netlists
 byte-identical; its reason is run V2's gate-level failure. Commit b90e9e2 mends the APB
 bridge and the core end of its register handshake; its reason is the failing reset
 cases of commit 32c51f3 (run B3), and the top was laid out again (layout T9). Commit
 87e2a83 replaces the level by which the bridge told the core port that it had seen a
 core reset with a four-phase reset handshake; its reason is the failing cases of commit
-b840bb8, and the top was laid out again (layout T10). The hold ECO stage of the top's
-flow (flow/bba_tile/eco.tcl) is part of the flow and ran on T10 as on T9; no earlier
-ECO or metal change is left outside it.
+b840bb8, and the top was laid out again (layout T10). Commit fc57859 removes that
+handshake, so that the core port waits on the bridge's own view of the core reset; its
+reason is the figure of the interface specification, section 8.2, which the trials of
+run B6 show release 1.2 missing, and the top was laid out again (layout T11). The hold
+ECO stage of the top's flow (flow/bba_tile/eco.tcl) is part of the flow and ran on T11
+as on T10; no earlier ECO or metal change is left outside it.
 
 Closed: the specification, interface and review table, the scheduler protocol models,
 the RTL of both levels, the testbench with its twelve runs, constraints by mode, both
-levels' layouts, the whole sign-off of both levels at the release bars from one clean
-build (runs U11 and V11 of run W4 at 0d6d871, SIGNOFF PASS each), flat timing across
-both levels with every unit port budget met, clock insertion and skew across both
-levels, the forwarded clock's offset and the core-clock port timing for integration,
-scan shift through every chain, the four-state reset check, the floorplan checks with
-the PLL's routing, the hand-off views of both levels with their manifests, the further
-DRC draws (runs D1 and D3 of the unit, runs D6 and D7 of the top's layout T10), formal proofs
-for all five surviving mutants (run M2), survivor E in two parts, a testbench case that
-catches survivor A (run B2), and coverage in CI on every landing (commit f65babb).
-signoff/pending is empty.
+levels' layouts, the whole sign-off of both levels at the release bars of release 1.2
+(runs U11 and V11 of run W4 at 0d6d871, SIGNOFF PASS each) and of the streaming unit at
+14136d0 (run U12), every check of the top's run V12 at 14136d0 but the record, flat
+timing across both levels with every unit port budget met, clock insertion and skew
+across both levels, the forwarded clock's offset and the core-clock port timing for
+integration, scan shift through every chain, the four-state reset check, the floorplan
+checks with the PLL's routing, the hand-off views of both levels with their manifests,
+the further DRC draws (runs D1 and D3 of the unit, run D8 of the top's layout T11),
+formal proofs for all five surviving mutants (run M2), survivor E in two parts, a
+testbench case that catches survivor A (run B2), and coverage in CI on every landing
+(commit f65babb). signoff/pending is empty.
 
-Open: what integration must still supply or confirm, and the weaknesses below, are in
+Open: the top's sign-off at the release bars at commit 14136d0. Its run V12 failed the
+record check alone, because the mend moved the count of excepted endpoints from 300 to
+270. runs/signoff.csv must be renewed by a run with --record (run R4, started on the
+same layout, had not ended when this was written), and the top's release run must then
+be repeated. What integration must still supply or confirm, and the weaknesses below, are in
 the release notes. make check-survivors-open still fails: the proof of survivor E on
 the whole miter, which the two-part proof decides, and the proof of the write master
 stage of E's second environment rule end undecided at their time-outs and stay in as
@@ -153,10 +165,10 @@ parts are joined by argument (run M3); the proof on the whole miter still ends u
 at its time-out (make check-survivors-open fails on both); survivors C and D are proved
 equivalent only where their outputs are sampled and from a zero power-up state, and B's
 bound holds for one unit behind its own slice; the sign-off command's register pairing
-is no full proof at either level (2,793 of 25,757 compare points at the top and 396 of
-11,375 in the unit rest on 20,000 random cycles, runs V11 and U11); the DRC deck ran on
-drawn windows only: four draws of the unit cover 74 of its 132 windows and four draws of
-the top's layout T10 cover 593 of its 1,568 (runs V11, D6 and D7), each with no judged
+is no full proof at either level (1,197 of 25,748 compare points at the top and 396 of
+11,375 in the unit rest on 20,000 random cycles, runs V12 and U12); the DRC deck ran on
+drawn windows only: four draws of the unit cover 74 of its 132 windows and three draws of
+the top's layout T11 cover 517 of its 1,568 (runs V12 and D8), each with no judged
 marker, and the other windows are judged by no run; the tile's Liberty views carry no
 arcs for the ports on the PLL-generated core clock, for which make port-timing gives
 integration the figures; flat timing uses one extraction corner for SS and FF, as the
@@ -165,16 +177,22 @@ project's assumption and must be confirmed by the package; the drop analysis fee
 unit strap at its ends and middle, so the top's figure depends on that model of the
 units; the SRAM has a typical view only and the PLL's views are written from the
 specification; the assertions' reset flag relies on the simulator keeping declared start
-values; the reset cases start their pulses on core clock falls only, without sweeping
+values; the cut-access and restart cases start their pulses on core clock falls only, without sweeping
 the phase between the core and APB clocks, and allow either outcome for a reset that
 begins after the first access cycle (they then check only that the write is not seen
 after the reset) and for an access that starts after rst_n rose but before the APB
 domain has seen it; the accesses that start just after a short reset use nine of the
 twenty widths; the bridge's wait in its core start state for an earlier acknowledge to
-fall is uncovered (run B4); the trials of commit b840bb8 step the second pulse through
+fall is uncovered (runs B4 and V12); the trials of commit b840bb8 step the second pulse through
 the setup phase in 1 ns steps with widths of 1 to 8 core cycles and do not control the
 clock phase, case A uses one APB reset width, the accesses that start at the second and
 third apb_clk rise after the 40-cycle reset are refused before the second pulse reaches
-the bridge, so that only those from the fourth rise reach the reset handshake, and a
-read carried out behind an error could not be seen, since the register read has no side
-effect.
+the bridge, so that only those from the fourth rise reach the core port's refusal, and
+a read carried out behind an error could not be seen, since the register read has no
+side effect; the trials at the fifth rise after a core reset (run B6) sweep the clock
+phase only for one-cycle pulses and two bus states, give the idle bus two random offsets
+a width, leave the 300-cycle reset out of the bus states, and can read only reset values
+at the fifth rise; the core port leaves its refusal a few core cycles after the bridge
+sees the end of a core reset, ahead of any new request for the clocks of the
+specification, and a much slower core clock would only end such a request with an
+error.
