@@ -21,8 +21,9 @@ The release 1.3 candidate is commit 14136d0. It is **not signed off**: one make 
 from a clean checkout of that commit, into an empty build folder, rebuilt both levels,
 passed every own check and signed off the streaming unit, but the top level's run ended
 in SIGNOFF FAIL on its record check alone. The count of excepted endpoints, which the
-record holds exactly, moved from 300 to 270 with the mend. The record must be renewed
-by a run with --record, and the top's release run then repeated. Release 1.2 (commit
+record holds exactly, moved from 300 to 270 with the mend. Run R4 renewed the record
+afterwards (the exceptions check with --record on the same layout, which passed), and
+the top's release run must be repeated on it. Release 1.2 (commit
 0d6d871, run W4) is the last release signed off at both levels. Table 1 gives the runs
 of the candidate, each recorded under runs/.
 

@@ -949,6 +949,17 @@ of its own.
      -
      -
      - t11_reset_view.rst
+   * - R4
+     - 904cd70
+     - bba_tile
+     - exceptions check with --record on T11: pass, runs/signoff.csv renewed (excepted endpoints 270)
+     -
+     -
+     -
+     -
+     -
+     -
+     - t11_reset_view.rst
    * - D8
      - 14136d0
      - bba_tile

@@ -4,7 +4,7 @@ bba_tile,bench_mac_rate_pct,99.01
 bba_tile,cell_area_um2,13876.9
 bba_tile,core_area_um2,151214
 bba_tile,die_area_um2,153002
-bba_tile,excepted_endpoints,300
+bba_tile,excepted_endpoints,270
 bba_tile,exceptions,26
 bba_tile,hold_slack_ns,0.011135
 bba_tile,max_delays_ns,19.1553

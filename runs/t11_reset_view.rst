@@ -366,7 +366,14 @@ meets every target that release 1.2 meets, with every unit port budget in the fl
 every own check passes at commit 14136d0, and run U12 signs off the unit. Run V12 passed
 every check of the top but the record, whose excepted endpoints moved from 300 to 270
 with the mend. The partial run C2 before the release run left out the exceptions check,
-which would have shown the move. runs/signoff.csv has not been renewed: a run of the
-exceptions check with --record on layout T11, started after V12, had not ended when
-this record was written. The top at 14136d0 is therefore not signed off, and the README
-lists it as open. Not checked: the 1,051 windows of T11 that no DRC draw took.
+which would have shown the move. Run R4 (the exceptions check with --record on layout
+T11 in the working build, 1 hour 19 minutes) then passed and renewed runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 4756 s
+   N/A   record       3 figures were written to runs/signoff.csv, not compared
+   figures: exceptions=26 excepted_endpoints=270 max_delays_ns=19.155
+
+The top's release run has not been repeated on the renewed record, so the top at
+14136d0 is not signed off, and the README lists it as open. Not checked: the 1,051 windows of T11 that no DRC draw took.

@@ -21,9 +21,9 @@ with apb_pslverr = 1 and is never carried out. One make signoff from a clean che
 of 14136d0 (run W5) passed every own check and ended in SIGNOFF PASS for the streaming
 unit (run U12, 29 checks), but the top level's run V12 ended in **SIGNOFF FAIL** on the
 record check alone: 29 checks passed, and the count of excepted endpoints, 270, no
-longer matched the 300 in runs/signoff.csv. A run with --record (run R4) must renew the
-record, and the top's release run must then be repeated, so the top at this commit is
-**not signed off**.
+longer matched the 300 in runs/signoff.csv. Run R4 (--record, the exceptions check on
+the same layout) then renewed the record, but the top's release run has not been
+repeated on it, so the top at this commit is **not signed off**.
 The top's layout is T11 and the unit's that of release 1.0. The picture is of layout
 T11. Every figure below comes from a run in [runs/](runs/runs.rst) at the commit named.
 
@@ -32,7 +32,7 @@ T11. Every figure below comes from a run in [runs/](runs/runs.rst) at the commit
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U12 | 14136d0 |
-| Sign-off, bba_tile | SIGNOFF PASS | **SIGNOFF FAIL** at the release bars: 29 checks pass, the record check fails on excepted endpoints (270, recorded 300); the record not yet renewed and the release run not repeated (open) | V12 | 14136d0 |
+| Sign-off, bba_tile | SIGNOFF PASS | **SIGNOFF FAIL** at the release bars: 29 checks pass, the record check fails on excepted endpoints (270, recorded 300); the record renewed by run R4, the release run not repeated (open) | V12, R4 | 14136d0 |
 | Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U12 | 14136d0 |
 | Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +35.5 ps, hold +11.6 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V12 | 14136d0 |
 | Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W5 | 14136d0 |
@@ -148,9 +148,8 @@ testbench case that catches survivor A (run B2), and coverage in CI on every lan
 
 Open: the top's sign-off at the release bars at commit 14136d0. Its run V12 failed the
 record check alone, because the mend moved the count of excepted endpoints from 300 to
-270. runs/signoff.csv must be renewed by a run with --record (run R4, started on the
-same layout, had not ended when this was written), and the top's release run must then
-be repeated. What integration must still supply or confirm, and the weaknesses below, are in
+270. Run R4 renewed runs/signoff.csv (excepted endpoints 270), and the top's release
+run must be repeated on it. What integration must still supply or confirm, and the weaknesses below, are in
 the release notes. make check-survivors-open still fails: the proof of survivor E on
 the whole miter, which the two-part proof decides, and the proof of the write master
 stage of E's second environment rule end undecided at their time-outs and stay in as
