@@ -950,7 +950,7 @@ of its own.
      -
      - t11_reset_view.rst
    * - R4
-     - 904cd70
+     - 14136d0
      - bba_tile
      - exceptions check with --record on T11: pass, runs/signoff.csv renewed (excepted endpoints 270)
      -
