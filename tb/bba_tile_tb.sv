@@ -100,6 +100,57 @@ module bba_tile_tb;
   localparam logic [31:0] ID_VALUE          = 32'hbba7_0001;
   localparam logic [31:0] PLL_CTRL_DEFAULT  = 32'h0000_0091;
 
+  // field bits of each listed register, 0 for an address the map does not list
+  function automatic logic [31:0] register_fields(logic [11:0] address);
+    if (address[1:0] != 2'b00)
+      return '0;
+    if (address >= REG_RING_CFG && address < REG_UNIT_BUSY)
+      return 32'h0000_f1ff;
+    if (address >= REG_UNIT_BUSY && address < REG_UNIT_MACS + 12'h020)
+      return 32'hffff_ffff;
+    if (address >= REG_BUFFER_STATE && address < REG_BUFFER_STATE + 12'h100)
+      return 32'hffff_1fff;
+    case (address)
+      REG_ID:              return 32'hffff_ffff;
+      REG_RESET_STATUS:    return 32'h0000_0007;
+      REG_PLL_STATUS:      return 32'h0000_0003;
+      REG_PLL_CTRL:        return 32'h0000_01ff;
+      REG_INGRESS_CTRL:    return 32'h0000_ffff;
+      REG_INGRESS_APPLIED: return 32'h0000_ffff;
+      REG_SEGMENT_COUNT:   return 32'hffff_ffff;
+      REG_DROP_COUNT:      return 32'hffff_ffff;
+      REG_SCHED_ERROR:     return 32'h0000_0003;
+      REG_DESC_ERROR:      return 32'hffff_001f;
+      REG_TABLE_STATUS:    return 32'h0000_003f;
+      default:             return '0;
+    endcase
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    if (address >= REG_BUFFER_STATE)
+      return $sformatf("BUFFER_STATE[%0d]", (address - REG_BUFFER_STATE) / 4);
+    if (address >= REG_UNIT_MACS)
+      return $sformatf("UNIT_MACS[%0d]", (address - REG_UNIT_MACS) / 4);
+    if (address >= REG_UNIT_BUSY)
+      return $sformatf("UNIT_BUSY[%0d]", (address - REG_UNIT_BUSY) / 4);
+    if (address >= REG_RING_CFG)
+      return $sformatf("RING_CFG[%0d]", (address - REG_RING_CFG) / 4);
+    case (address)
+      REG_ID:              return "ID";
+      REG_RESET_STATUS:    return "RESET_STATUS";
+      REG_PLL_STATUS:      return "PLL_STATUS";
+      REG_PLL_CTRL:        return "PLL_CTRL";
+      REG_INGRESS_CTRL:    return "INGRESS_CTRL";
+      REG_INGRESS_APPLIED: return "INGRESS_APPLIED";
+      REG_SEGMENT_COUNT:   return "SEGMENT_COUNT";
+      REG_DROP_COUNT:      return "DROP_COUNT";
+      REG_SCHED_ERROR:     return "SCHED_ERROR";
+      REG_DESC_ERROR:      return "DESC_ERROR";
+      REG_TABLE_STATUS:    return "TABLE_STATUS";
+      default:             return "unlisted";
+    endcase
+  endfunction
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -525,6 +576,8 @@ module bba_tile_tb;
   int apb_wait_limit;
   bit apb_abort;
   int apb_last_waits;
+  int reserved_reads;
+  bit map_read[1024];
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
                               output logic [31:0] rdata, output bit slverr, output bit done);
@@ -555,10 +608,44 @@ module bba_tile_tb;
       waits++;
     end
     apb_last_waits = waits;
+    if (done && !slverr && !write)
+      check_reserved(address, rdata);
     @(negedge apb_clk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+  endtask
+
+  // Every successful read of a listed register is checked here, whatever the
+  // caller then compares, so that no mask or direct transfer skips them.
+  function automatic void check_reserved(logic [11:0] address, logic [31:0] value);
+    logic [31:0] reserved;
+    if (register_fields(address) == 0)
+      return;
+    reserved = ~register_fields(address);
+    reserved_reads++;
+    map_read[address[11:2]] = 1'b1;
+    if ((value & reserved) !== 32'h0)
+      fail($sformatf("%s (0x%03h) read %h, its reserved bits %h must read 0", register_name(address), address,
+                     value, reserved));
+  endfunction
+
+  // every listed register, array elements included
+  task automatic read_map(string what);
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    for (int index = 0; index < 1024; index++) begin
+      logic [11:0] address;
+      address = 12'(4 * index);
+      if (register_fields(address) == 0)
+        continue;
+      apb_transfer(1'b0, address, '0, value, slverr, done);
+      register_checks++;
+      if (!done || slverr)
+        fail($sformatf("%s: read of %s (0x%03h) ended with apb_pready %0d, apb_pslverr %0d", what,
+                       register_name(address), address, done, slverr));
+    end
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
@@ -1217,6 +1304,10 @@ module bba_tile_tb;
         ingress_hold();
       end
     join_none
+
+    // whole map while the units run and the table holds their tasks
+    wait_segments(1, 6000);
+    read_map("workload, in traffic");
     wait_egress(14000);
     info($sformatf("workload: %0d segments written, last egress at core cycle %0d", model.segments_completed,
                    core_cycle));
@@ -3696,6 +3787,7 @@ module bba_tile_tb;
     apb_wait_limit = 200;
     apb_abort = 1'b0;
     apb_last_waits = 0;
+    reserved_reads = 0;
     data_mode = 0;
     data_seed = 1;
     pll_ctrl_changed = 32'h0000_0111;
@@ -3729,7 +3821,11 @@ module bba_tile_tb;
     model = new();
     model.trace = $test$plusargs("trace");
 
+    // The workload reads the map under traffic instead, so that idle reads
+    // do not dilute the activity that its run gives for power.
     bring_up();
+    if (test_name != "workload")
+      read_map("bring-up");
     case (test_name)
       "workload":        run_workload();
       "kernels":         run_kernels();
@@ -3746,8 +3842,15 @@ module bba_tile_tb;
       default:           fail($sformatf("unknown test '%s'", test_name));
     endcase
 
+    // reserved bits of every listed register seen at least once
+    for (int index = 0; index < 1024; index++)
+      if (register_fields(12'(4 * index)) != 0 && !map_read[index])
+        fail($sformatf("%s (0x%03h) was never read without apb_pslverr, so its reserved bits went unchecked",
+                       register_name(12'(4 * index)), 12'(4 * index)));
+
     info($sformatf("checked %0d egress words in %0d tasks, %0d descriptors, %0d register checks", egress_words,
                    egress_tasks, submitted_taken + submitted_invalid + submitted_stale, register_checks));
+    info($sformatf("checked the reserved bits of %0d register reads", reserved_reads));
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0)
       $display("BENCH PASS");
