@@ -256,8 +256,9 @@ through the sign-off command in twelve runs. Table 5 lists them.
    * - Run
      - Covers
    * - test=workload
-     - sixteen antennas at full rate, all units running mac back to back;
-       prints FIGURE mac_rate_pct; gives the activity for power
+     - sixteen antennas at full rate, all units running mac back to back, the
+       register map read while they run; prints FIGURE mac_rate_pct; gives the
+       activity for power
    * - test=kernels
      - mac, combine, coef_load and egress results against the model, with rounding and
        saturation corners and back-to-back tasks with held writes
@@ -293,6 +294,13 @@ through the sign-off command in twelve runs. Table 5 lists them.
        phase by core resets of 1 to 8 cycles, apb_rst_n alone, with changed PLL
        settings and relock, then both resets together, released in either order
        (R7)
+
+Reserved register bits are checked in every run. Each APB read that ends without
+apb_pslverr is compared with the fields of its register in the interface specification,
+section 8.1, whatever else the read is for, and a reserved bit that reads 1 fails the
+run. Every run also reads the whole map once after bring-up, arrays included, and the
+workload does so while its units run instead, so that its activity for power stays
+that of the workload.
 
 The unit is tested where it stands. The project's own scripts cover what the sign-off
 command does not measure: the floorplan and scan check (utilization, channels,
