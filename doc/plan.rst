@@ -278,7 +278,8 @@ through the sign-off command in twelve runs. Table 5 lists them.
    * - test=completion_race
      - insertion while an input waits in the completion queue (R9)
    * - test=bad_desc
-     - every malformed descriptor and its reason (R8)
+     - every malformed descriptor and its reason, and register writes with every
+       reserved bit set (R8)
    * - test=random
      - random descriptor streams against the model
    * - test=core_reset

@@ -2326,6 +2326,34 @@ module bba_tile_tb;
     send(egress_desc(6, 1, 96, 31, 95));
     wait_egress(2000);
 
+    // reserved bits written as 1 with every field unchanged
+    info("bad_desc: register writes with every reserved bit set");
+    reg_write(REG_PLL_CTRL, 32'hffff_fe00 | PLL_CTRL_DEFAULT);
+    reg_write(REG_INGRESS_CTRL, 32'hffff_0001);
+    for (int a = 0; a < 16; a++) begin
+      logic [31:0] ring;
+      ring = model.ring_cfg_word(a);
+      reg_write(REG_RING_CFG + 12'(4 * a), 32'hffff_0e00 | ring);
+      model.write_ring_cfg(a, ring[15:0]);
+    end
+    reg_write(REG_RESET_STATUS, 32'hffff_fff8);
+    reg_write(REG_SCHED_ERROR, 32'hffff_fffc);
+    reg_write(REG_DESC_ERROR, 32'h0000_ffe0);
+    model.desc_discards = 0;
+    model.stale_discards = 0;
+
+    reg_expect(REG_PLL_CTRL, PLL_CTRL_DEFAULT, 32'hffff_ffff, "PLL_CTRL written with its reserved bits set");
+    reg_expect(REG_PLL_STATUS, 32'h1, 32'hffff_ffff, "PLL_STATUS after a PLL_CTRL write that changed no field");
+    reg_expect(REG_INGRESS_CTRL, 32'h1, 32'hffff_ffff, "INGRESS_CTRL written with its reserved bits set");
+    for (int a = 0; a < 16; a++)
+      reg_expect(REG_RING_CFG + 12'(4 * a), model.ring_cfg_word(a), 32'hffff_ffff,
+                 $sformatf("RING_CFG[%0d] written with its reserved bits set", a));
+    reg_expect(REG_RESET_STATUS, 32'h0, 32'hffff_ffff, "RESET_STATUS written with its reserved bits set");
+    reg_expect(REG_SCHED_ERROR, {30'h0, model.stale, model.underflow}, 32'hffff_ffff,
+               "SCHED_ERROR written with its reserved bits set");
+    reg_expect(REG_DESC_ERROR, {27'h0, model.desc_error}, 32'hffff_ffff,
+               "DESC_ERROR written with its reserved bits set, count cleared");
+
     // unlisted addresses
     info("bad_desc: unlisted addresses");
     foreach (unlisted[i]) begin
