@@ -208,3 +208,35 @@ scan-shift-case-run:
 	  --netlist tests/cases/scan_shift/stream_unit_broken.v --top stream_unit \
 	  --report "$$(cat tests/cases/scan_shift/chains.txt)",\
 	  scan_shift_unit_tb,tb/scan_shift_unit_tb.sv)
+
+# ----------------------------------------------------------------------------
+# Bench against recorded RTL faults
+# ----------------------------------------------------------------------------
+# Each case in tests/cases/bench_faults is a one-line RTL fault with the run
+# that must catch it and the failure line expected. The patch is applied to a
+# copy of the RTL in the build folder, never to rtl/ itself.
+.PHONY: check-bench-faults
+
+BENCH_FAULT_CASES := $(sort $(wildcard tests/cases/bench_faults/*.patch))
+BENCH_FAULT_RTL   := $(filter-out rtl/top/bba_pll.sv,$(sort $(wildcard rtl/common/*.sv rtl/unit/*.sv rtl/top/*.sv)))
+BENCH_FAULT_TB    := views/pll/bba_pll_model.sv $(sort $(wildcard tb/models/*.sv)) model/bba_model_pkg.sv \
+                     tb/bba_tile_tb.sv
+
+check-bench-faults:
+	test -n "$(BENCH_FAULT_CASES)"
+	@for case in $(BENCH_FAULT_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  folder=$(CHECKS)/bench_faults/$$name; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl || exit 1; \
+	  patch -d $$folder -p1 --forward --no-backup-if-mismatch < $$case > $$folder/patch.log || { cat $$folder/patch.log; exit 1; }; \
+	  run=$$(sed -n 's/^Run: //p' $$case); \
+	  expected=$$(sed -n 's/^Fails: //p' $$case); \
+	  test -n "$$run" && test -n "$$expected" || { echo "$$name: no Run or Fails line"; exit 1; }; \
+	  $(SIM) --top bba_tile_tb $(addprefix $$folder/,$(BENCH_FAULT_RTL)) $(BENCH_FAULT_TB) $$run \
+	    > $$folder/run.log 2>&1; \
+	  if grep -qx 'BENCH FAIL' $$folder/run.log && grep -qF -- "$$expected" $$folder/run.log; then \
+	    echo "$$name: $$run fails as expected"; \
+	  else \
+	    echo "$$name: $$run does not fail with: $$expected"; grep -E '^(FAIL|BENCH)' $$folder/run.log | head -5; exit 1; \
+	  fi; \
+	done
