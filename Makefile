@@ -36,7 +36,7 @@ test:
 # ----------------------------------------------------------------------------
 
 ci: test place-stream_unit equiv-stream_unit early-stream_unit early-bba_tile check-floorplan check-vt \
-    check-bumps-case flat-timing-case port-timing-case handoff-manifest-case
+    check-bumps-case flat-timing-case port-timing-case handoff-manifest-case check-bench-faults
 
 # SLVT share of the placed unit and the synthesized top; the bad case must fail
 check-vt: place-stream_unit synth-bba_tile
