@@ -971,6 +971,61 @@ of its own.
      - 0 judged markers
      -
      - t11_reset_view.rst
+   * - B7
+     - 6ad2dd1
+     - bba_tile
+     - bench on the TABLE_STATUS reserved-bit fault: the bench of 1fe9636 passes every run, that of 6ad2dd1 fails all 12; make check-bench-faults fails on the first and passes on the second; coverage of the bench of 1fe9636 for comparison (one branch fewer uncovered than in V13)
+     -
+     -
+     -
+     -
+     -
+     -
+     - w6_reserved_bits.rst
+   * - W6
+     - 6ad2dd1
+     - both
+     - fresh clone, both levels to GDS at 1fe9636 from an empty build folder, then make signoff at 6ad2dd1 with no stage rebuilt: own checks PASS, U13 and V13 pass, hand-off
+     - +34.1 (flow)
+     - 0
+     -
+     - 0
+     - 0 router markers
+     - 216,212 routed
+     - w6_reserved_bits.rst
+   * - U13
+     - 6ad2dd1
+     - stream_unit
+     - whole sign-off at the release bars, SIGNOFF PASS (29 checks), the figures of U12
+     - +3.0
+     - 0
+     - +3.5
+     -
+     - 0 judged markers
+     - 13,031 logic
+     - w6_reserved_bits.rst
+   * - V13
+     - 6ad2dd1
+     - bba_tile
+     - whole sign-off at the release bars, SIGNOFF PASS (30 checks), record passes on the figures renewed by R4
+     - +35.5
+     - 0
+     - +11.6
+     -
+     - 0 judged markers
+     - 56,277 logic
+     - w6_reserved_bits.rst
+   * - CI6
+     - 6ad2dd1
+     - both
+     - .ci/run in a fresh clone with an empty HOME: passes in 907 s, with make check-bench-faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - w6_reserved_bits.rst
 
 Synthesis slack is that of the synthesized netlist with ideal clocks and no wires;
 placement slack includes the wires of the placed design and ideal clocks.
