@@ -301,7 +301,9 @@ apb_pslverr is compared with the fields of its register in the interface specifi
 section 8.1, whatever else the read is for, and a reserved bit that reads 1 fails the
 run. Every run also reads the whole map once after bring-up, arrays included, and the
 workload does so while its units run instead, so that its activity for power stays
-that of the workload.
+that of the workload. A fault that a run must catch is kept as a patch in
+tests/cases/bench_faults, and CI applies each to a copy of the RTL and requires the
+named run to fail with the named line (make check-bench-faults).
 
 The unit is tested where it stands. The project's own scripts cover what the sign-off
 command does not measure: the floorplan and scan check (utilization, channels,

@@ -6,8 +6,8 @@
 Baseband Accelerator Tile: Release Notes
 =============================================
 
-1 Release 1.3 Candidate
-=======================
+1 Release 1.3
+=============
 
 The baseband accelerator tile is a dataflow accelerator for one 100 MHz carrier of a
 5G base-station uplink, in ASAP7 at 983.04 MHz. Antenna samples stream in on a 64-bit
@@ -17,36 +17,43 @@ streaming units (stream_unit, two complex MAC lanes and five 256x64 SRAMs each) 
 the kernels around the top level (bba_tile: scheduler, 9x8 read and write crossbars,
 ring-buffer writer, egress reader, APB registers and the PLL).
 
-The release 1.3 candidate is commit 14136d0. It is **not signed off**: one make signoff
-from a clean checkout of that commit, into an empty build folder, rebuilt both levels,
-passed every own check and signed off the streaming unit, but the top level's run ended
-in SIGNOFF FAIL on its record check alone. The count of excepted endpoints, which the
-record holds exactly, moved from 300 to 270 with the mend. Run R4 renewed the record
-afterwards (the exceptions check with --record on the same layout, which passed), and
-the top's release run must be repeated on it. Release 1.2 (commit
-0d6d871, run W4) is the last release signed off at both levels. Table 1 gives the runs
-of the candidate, each recorded under runs/.
+Release 1.3 is commit 6ad2dd1, **signed off** at both levels. In run W6 a fresh clone
+at commit 1fe9636 built both levels to GDS into an empty build folder and passed every
+own check. Commit 6ad2dd1 changes the testbench, a CI check and its case, and no input
+of a layout stage, so make signoff at 6ad2dd1 in the same clone rebuilt nothing, passed
+every own check again and ended in SIGNOFF PASS at the release bars for the streaming
+unit (run U13) and the top level (run V13). The layouts are those of the release 1.3
+candidate, commit 14136d0 (run W5), whose top's run failed the record check alone
+before run R4 renewed the record. Table 1 gives the runs of the release, each recorded
+under runs/.
 
-.. list-table:: Table 1. Sign-off of the release 1.3 candidate
+.. list-table:: Table 1. Sign-off of release 1.3
    :header-rows: 1
 
    * - Run
      - What ran
      - Verdict
-   * - W5
-     - make signoff from a clean checkout at 14136d0: both levels to GDS (the unit's
-       layout of release 1.0, the top's layout T11), flat timing, scan shift,
-       four-state reset, floorplan and PLL routing checks, Vt share, forwarded clock,
-       then U12, V12 and the hand-off
-     - every own check passes; FLAT TIMING PASS
-   * - U12
+   * - W6
+     - both levels to GDS from an empty build folder (the unit's layout of release
+       1.0, the top's layout T11), flat timing, scan shift, four-state reset,
+       floorplan and PLL routing checks, Vt share, forwarded clock, then at 6ad2dd1
+       the own checks again, U13, V13 and the hand-off
+     - every own check passes; FLAT TIMING PASS, with the figures of run W5
+   * - U13
      - stream_unit, whole sign-off at the release bars, both modes
      - SIGNOFF PASS, 29 checks passed
-   * - V12
-     - bba_tile, whole sign-off at the release bars, both modes, after U12 in the same
+   * - V13
+     - bba_tile, whole sign-off at the release bars, both modes, after U13 in the same
        build folder
-     - SIGNOFF FAIL: 29 checks passed, record failed (excepted endpoints 270,
-       recorded as 300)
+     - SIGNOFF PASS, 30 checks passed
+   * - B7
+     - the bench of commits 1fe9636 and 6ad2dd1 on a recorded fault that makes
+       TABLE_STATUS read bit 6 as 1
+     - 1fe9636 passes every run (the missed fault), 6ad2dd1 fails all 12
+   * - W5, R4
+     - make signoff at 14136d0 (the candidate), then the exceptions check with
+       --record on the same layout
+     - U12 SIGNOFF PASS, V12 SIGNOFF FAIL on the record alone; R4 renewed the record
    * - F11, PT5, C2
      - flat timing, forwarded clock, port timing and a partial sign-off run on layout
        T11 (commit fc57859, the RTL and layout of the release)
@@ -57,8 +64,8 @@ of the candidate, each recorded under runs/.
      - fail on release 1.2 (90 of 292 trials for each of three seeds), pass on
        release 1.3
    * - D8
-     - DRC on further window draws of the top's layout T11 (seeds 1 and 2), on the working build, whose final layout is byte for
-       byte that of run W5
+     - DRC on further window draws of the top's layout T11 (seeds 1 and 2), on a build
+       whose final layout is byte for byte that of run W5
      - pass, no judged marker
    * - D1, D3
      - DRC on three further window draws of the unit (commits f552863 and 7e452ef,
@@ -71,8 +78,7 @@ of the candidate, each recorded under runs/.
 1.1 Changes from Release 1.2
 ----------------------------
 
-Release 1.2 was commit 0d6d871 (run W4). The release 1.3 candidate changes the
-following:
+Release 1.2 was commit 0d6d871 (run W4). Release 1.3 changes the following:
 
 - The core port of the register handshake waits on the bridge's own synchronized view
   of the core reset, low after its reset and then high, in place of the four-phase
@@ -88,6 +94,12 @@ following:
   for byte those of release 1.2 but for the unit's GDS checksum.
 - The testbench's run test=core_reset holds 292 trials at the fifth apb_clk rise after
   a core reset (commit a18c6db), which fail on release 1.2.
+- The testbench checks the reserved bits of every register read against Table 8.1 of
+  the interface specification, reads the whole map in every run and writes reserved
+  bits as 1 in test=bad_desc (commits 9ac5a37, 0c07a43 and 4f405ca). make
+  check-bench-faults, which CI runs, requires it to catch a recorded fault that makes
+  TABLE_STATUS read bit 6 as 1, which every run of the earlier bench passed (commit
+  6ad2dd1, run B7). No RTL changed with it.
 
 1.2 Release 1.2
 ---------------
@@ -106,18 +118,19 @@ and the scan outputs by 6.2 ps in shift mode. Release 1.0 was commit b2d4e8d (ru
 make handoff-stream_unit handoff-bba_tile builds every view from the committed
 sources into build/handoff, with a manifest of checksums and sizes in each folder
 (Baseband Accelerator Tile: Integration, section 1). The manifests below are those of
-the candidate commit 14136d0 in the build of run W5; the top's were written by make
-handoff-bba_tile in the same clone after the top's run had stopped. Each line gives the
-SHA-256 checksum, the size in bytes and the view. Against release 1.2, the unit's views
-and the PLL's are byte for byte the same but for the unit's GDS, whose checksum differs
-(the GDS contents were not compared), and every view of the top is new. The manifests
-of release 1.2 are in these notes at commit 9c77272.
+release 1.3, commit 6ad2dd1, written by make signoff in the build of run W6. Each line
+gives the SHA-256 checksum, the size in bytes and the view. Against the candidate
+commit 14136d0 (run W5), every view is byte for byte the same but the two GDS files,
+whose checksums differ at the same sizes (the GDS contents were not compared). Against
+release 1.2, the unit's views and the PLL's are the same but for the unit's GDS, and
+every view of the top is new. The manifests of release 1.2 are in these notes at commit
+9c77272, and those of run W5 at commit 1fe9636.
 
 .. code-block:: text
 
    # Generated by scripts/handoff_manifest.py from build/handoff/stream_unit
-   # commit 14136d0
-   c052df59b20ec08918ebe078292b87ebe150a84dba701dfaa715e2ac7dfe0ce9      30679288  stream_unit.gds
+   # commit 6ad2dd1
+   b20a3c0cb04d28ccf6c700d5968a8a18b2d1345ec17232610b9d56f8df08cbce      30679288  stream_unit.gds
    c314117d5640e6a544646bae780232dbda19a8ff6d7690989a4f314fab75ddfa         76877  stream_unit.lef
    b0a5f90d73fed4ae217696e6643b94a13a5757254803b74d67beda8ff54a8807      20792686  stream_unit.spef
    11cfb65c14ef7f7dd31171d628191c616789d581a36e719951f1be65fc541ca2       7481729  stream_unit.v
@@ -127,15 +140,15 @@ of release 1.2 are in these notes at commit 9c77272.
    c8f2079aaa0ad84450cee047bd54c0c907ec334ccc4099b2c0d07982899ea850       1227058  stream_unit_ss.lib
    2c7ca1187144e579ad3cdc7a7ba435a13eec94846debf001ce9c61ecbfe9eca5       1266185  stream_unit_tt.lib
    # Generated by scripts/handoff_manifest.py from build/handoff/bba_pll
-   # commit 14136d0
+   # commit 6ad2dd1
    791b8d9d23a75e58f7987b67c164ea175b6547bafa559f993fbed2fb91cd53f0          4131  bba_pll.lef
    43362f5b372470129799555ac5db4f5f8664fc10dcd5d55869510b79b3e5e3ef          4579  bba_pll_ff.lib
    aad7b45514c2285f30c8d0967a4776fd6ac73dbfb6ec393fd0f4b1a8e9f11631          2039  bba_pll_model.sv
    db42580a6b65b1f69060861a5d1b7e3b4267ed8022f3d71358310986ebac935e          4587  bba_pll_ss.lib
    92dce827cedc5693cfbf8b8f8f1e08dfca5af5d6253e54fe48da2f9b45cda224          4578  bba_pll_tt.lib
    # Generated by scripts/handoff_manifest.py from build/handoff/bba_tile
-   # commit 14136d0
-   fc659c340ebe3e132777e757607d106dd4a604bd9179ea8e08fcd349458952b9     261200986  bba_tile.gds
+   # commit 6ad2dd1
+   e09ab9a8bd21f37da80c51c655ecc8f8466e48bb56e66c3e70e7192d9795fb04     261200986  bba_tile.gds
    92e1c551a4482236301924959cad5a866900c73ddfa0edd1680b4265931e0834         68953  bba_tile.lef
    047b2735eac3d803b87c748ca28b067992a9fbb83e39f63c08f5027440f60c03     148601144  bba_tile.spef
    f60d21318b698b8e687428a70d43c83f853cd412ba18be79c69114efa9bafe64      66543446  bba_tile.v
@@ -150,7 +163,7 @@ of release 1.2 are in these notes at commit 9c77272.
 
 The limits of both levels are the specification's, locked in signoff/, with the
 planned sizes corrected at trial synthesis and the die-area goals added at the freeze
-(plan, section 8). Table 2 lists the main ones with the figures of runs U12 and V12.
+(plan, section 8). Table 2 lists the main ones with the figures of runs U13 and V13.
 
 .. list-table:: Table 2. Main limits and the figures of the release build
    :header-rows: 1
@@ -216,11 +229,11 @@ The following are known and not closed. Each is also listed in the README.
   its own crossbar slice.
 - The sign-off command's register pairing is no full proof at either level: 1,197 of
   25,748 compare points at the top and 396 of 11,375 in the unit rest on 20,000
-  random cycles (runs V12 and U12).
+  random cycles (runs V13 and U13).
 - The DRC deck runs on a drawn share of the windows: four draws of the unit cover 74
   of its 132 windows (runs D1 and D3, on the unit's layout, unchanged since release
   1.0), and three draws of the top's layout T11 cover 517 of its 1,568 (the default
-  draw of run V12 and seeds 1 and 2 of run D8), each with no judged marker. The other
+  draw of runs V12 and V13 and seeds 1 and 2 of run D8), each with no judged marker. The other
   windows are judged by no run.
 - Flat timing uses one extraction corner for SS and FF, as the flow's reports do.
 - The bump array is the project's assumption, and the drop analysis feeds each unit
@@ -236,7 +249,7 @@ The following are known and not closed. Each is also listed in the README.
   start an access just after a short core reset use nine of the twenty widths. The
   trials of commits f73cfa1 and c97f3fe (run B4) reach the bridge's abort before it
   raises a request; the bridge's wait in that state for an earlier acknowledge to
-  fall stays uncovered (runs B4 and V12).
+  fall stays uncovered (runs B4 and V13).
 - Cases A and B (commit b840bb8) step the second pulse through the setup phase in 1 ns
   steps with widths of 1 to 8 core cycles and do not control the clock phase, and
   case A uses one APB reset width. In case B the accesses that start at the second
@@ -258,8 +271,20 @@ The following are known and not closed. Each is also listed in the README.
   before the reset.
 - The survivor proofs come from runs M2 and M3, before release 1.0's bridge was
   mended, on modules that no mend of the bridge changes.
+- The reserved-bit check takes SEGMENT_COUNT, DROP_COUNT, UNIT_BUSY, UNIT_MACS and ID
+  as full 32-bit fields, as Table 8.1 of the interface specification gives no narrower
+  range, so no bit of theirs is checked as reserved. Every run but the workload reads
+  the whole map just after bring-up, where most fields hold their reset values, so a
+  fault that sets a reserved bit only in a rarer state is caught only where another
+  read meets that state. The read of a refused access is checked for 0 only where the
+  caller checks it, the read-only registers and the counters are never written with
+  reserved bits set, and no unaligned address is used (run B7).
+- The bench of release 1.3 no longer reaches the bridge's wait in its reference start
+  state for the acknowledge of an earlier PLL_CTRL access to fall, which the bench of
+  commit 1fe9636 reached, so the top's branch coverage fell from 98.8% to 98.6% (runs
+  B7 and V13).
 
-6 Since Release 1.2
+6 Since Release 1.3
 ===================
 
-The commits after release 1.2 change documents and run records only.
+The commits after release 1.3 change documents and run records only.

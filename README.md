@@ -10,20 +10,18 @@ reader, APB registers and the PLL).
 
 ![Routed top level](runs/bba_tile_small.png)
 
-Release 1.2 (commit 0d6d871, run W4) is the last release **signed off** at both levels.
-Commit 14136d0 mends the end of a core reset on the APB side: the APB domain now sees it
-within the five APB cycles of the interface specification, section 8.2, whatever the
-bus was doing when the reset began and also after two short core resets close together,
-so a PLL_STATUS read or a core register access set up at the fifth apb_clk rise after
-the core domain leaves reset reads CORE_RESET = 0 or is carried out (the trials of run
-B6, which fail on release 1.2). A core register access cut by a core reset still ends
-with apb_pslverr = 1 and is never carried out. One make signoff from a clean checkout
-of 14136d0 (run W5) passed every own check and ended in SIGNOFF PASS for the streaming
-unit (run U12, 29 checks), but the top level's run V12 ended in **SIGNOFF FAIL** on the
-record check alone: 29 checks passed, and the count of excepted endpoints, 270, no
-longer matched the 300 in runs/signoff.csv. Run R4 (--record, the exceptions check on
-the same layout) then renewed the record, but the top's release run has not been
-repeated on it, so the top at this commit is **not signed off**.
+Release 1.3 (commit 6ad2dd1, run W6) is **signed off** at both levels. It mends the end
+of a core reset on the APB side (commit fc57859): the APB domain now sees it within the
+five APB cycles of the interface specification, section 8.2, whatever the bus was doing
+when the reset began and also after two short core resets close together, so a
+PLL_STATUS read or a core register access set up at the fifth apb_clk rise after the
+core domain leaves reset reads CORE_RESET = 0 or is carried out (the trials of run B6,
+which fail on release 1.2). A core register access cut by a core reset still ends with
+apb_pslverr = 1 and is never carried out. The testbench checks that the reserved bits of
+every register read are 0, and CI requires it to catch a recorded fault that sets one
+(run B7). In run W6 a fresh clone at commit 1fe9636 built both levels to GDS into an
+empty build folder and passed every own check. Commit 6ad2dd1 changes no input of a
+layout stage, and make signoff at 6ad2dd1 in that clone then ended in SIGNOFF PASS for the streaming unit (run U13, 29 checks) and the top level (run V13, 30 checks).
 The top's layout is T11 and the unit's that of release 1.0. The picture is of layout
 T11. Every figure below comes from a run in [runs/](runs/runs.rst) at the commit named.
 
@@ -31,39 +29,39 @@ T11. Every figure below comes from a run in [runs/](runs/runs.rst) at the commit
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U12 | 14136d0 |
-| Sign-off, bba_tile | SIGNOFF PASS | **SIGNOFF FAIL** at the release bars: 29 checks pass, the record check fails on excepted endpoints (270, recorded 300); the record renewed by run R4, the release run not repeated (open) | V12, R4 | 14136d0 |
-| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U12 | 14136d0 |
-| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +35.5 ps, hold +11.6 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V12 | 14136d0 |
-| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W5 | 14136d0 |
-| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 475.8 ps (SS), 293.3 ps (FF) | W5 | 14136d0 |
-| Clock skew across both levels | at most 100 ps | 49.1 ps (SS), 28.1 ps (FF) at flops and SRAMs | W5 | 14136d0 |
-| Spread at the unit clock pins | 25 ps | 13.2 ps (SS), 10.1 ps (FF) | W5 | 14136d0 |
-| Unit port budgets in the flat run | 200 ps in, 150 ps out | every group within its budget: inputs keep 12.5 ps or more and outputs 13.5 ps or more at SS, scan outputs 6.4 ps in shift mode (Integration, section 4) | W5 | 14136d0 |
-| Forwarded clock core_clk_out | offset stated for integration | -42.5 ps (SS) and -29.7 ps (FF) from the register mean, 66.4 ps slack on its check at SS (make forwarded-clock) | W5 | 14136d0 |
+| Sign-off, stream_unit | SIGNOFF PASS | SIGNOFF PASS at the release bars, 29 checks, both modes | U13 | 6ad2dd1 |
+| Sign-off, bba_tile | SIGNOFF PASS | SIGNOFF PASS at the release bars, 30 checks, both modes, on the record renewed by run R4 | V13 | 6ad2dd1 |
+| Clock, stream_unit, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +3.0 ps, hold +3.5 ps (sign-off, SS/TT/FF, both modes) | U13 | 6ad2dd1 |
+| Clock, bba_tile, routed | 983.04 MHz at SS, 5% OCV, 30 ps | setup +35.5 ps, hold +11.6 ps (sign-off, SS/TT/FF, both modes; the units by their views) | V13 | 6ad2dd1 |
+| Flat timing across both levels, extracted | setup and hold met, SS and FF, both modes | setup +22.2 ps; hold +20.8 ps (SS), +7.1 ps (FF); shift hold +20.8 ps (SS), +7.1 ps (FF) (make flat-timing) | W6 | 6ad2dd1 |
+| Clock insertion, PLL pin to any flop or SRAM | at most 600 ps | 475.8 ps (SS), 293.3 ps (FF) | W6 | 6ad2dd1 |
+| Clock skew across both levels | at most 100 ps | 49.1 ps (SS), 28.1 ps (FF) at flops and SRAMs | W6 | 6ad2dd1 |
+| Spread at the unit clock pins | 25 ps | 13.2 ps (SS), 10.1 ps (FF) | W6 | 6ad2dd1 |
+| Unit port budgets in the flat run | 200 ps in, 150 ps out | every group within its budget: inputs keep 12.5 ps or more and outputs 13.5 ps or more at SS, scan outputs 6.4 ps in shift mode (Integration, section 4) | W6 | 6ad2dd1 |
+| Forwarded clock core_clk_out | offset stated for integration | -42.5 ps (SS) and -29.7 ps (FF) from the register mean, 66.4 ps slack on its check at SS (make forwarded-clock) | W6 | 6ad2dd1 |
 | Core-clock ports against core_clk_out | stated for integration | ingress, egress and descriptor groups meet their 360, 400 and 510 ps budgets with at least 39.8, 59.4 and 40.5 ps to spare at SS (make port-timing, Integration, section 2) | PT6 | 14136d0 |
-| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U12, V12 | 14136d0 |
-| Testbench | every run passes | 12 of 12 runs pass, with the 292 trials at the fifth apb_clk rise after a core reset (run B6; 90 of them fail on release 1.2) and cases A and B (run B5; they fail on release 1.1); gate-level runs 24 of 24 | V12, B6 | 14136d0, fc57859 |
-| Coverage, lines and branches | 90% | 99.5% of lines, 98.8% of branches (tile); 99.1% and 98.2% (unit) | V12, U12 | 14136d0 |
-| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U12, M2 | 14136d0, 103e5c2 |
-| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V12, M2 | 14136d0, 103e5c2 |
-| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U12 | 14136d0 |
-| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,277 logic cells (buffers and ties aside) | V12 | 14136d0 |
-| Routed cells, whole tile | about 226,000 (first estimate) | 216,212: 8 x 15,804 in the units and 89,780 at the top (flow summaries, fill and taps aside) | W5 | 14136d0 |
-| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U12 | 14136d0 |
-| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V12 | 14136d0 |
-| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 6.5% of 89,780 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W5 | 14136d0 |
-| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W5 | 14136d0 |
-| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W5 | 14136d0 |
-| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W5 | 14136d0 |
-| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,095,374 (make check-pll-routing) | W5 | 14136d0 |
-| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V12 | 14136d0 |
-| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U12 | 14136d0 |
-| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V12 | 14136d0 |
-| DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U12, D1, D3 | 14136d0, f552863, 7e452ef |
-| DRC, LVS and routing, top | clean | clean, 0 router markers; the default draw and two further draws of 314 windows (seeds 1 and 2) pass with 0 judged markers and cover 517 of 1,568 windows of layout T11 | V12, D8 | 14136d0 |
-| Scan shift through every chain | passes | 8 top chains, each through its unit's 4 chains, and the unit's 4 chains alone (make check-scan-shift) | W5 | 14136d0 |
-| No control output unknown after reset | passes | passes (make check-reset-x) | W5 | 14136d0 |
+| MAC throughput, ingress at full rate | at least 98% | 99.01% (FIGURE mac_rate_pct) | U13, V13 | 6ad2dd1 |
+| Testbench | every run passes | 12 of 12 runs pass, each checking that the reserved bits of every register read are 0 (all 12 fail on the recorded TABLE_STATUS fault, run B7), with the 292 trials at the fifth apb_clk rise after a core reset (run B6; 90 of them fail on release 1.2) and cases A and B (run B5; they fail on release 1.1); gate-level runs 24 of 24 | V13, B7, B6 | 6ad2dd1, fc57859 |
+| Coverage, lines and branches | 90% | 99.5% of lines, 98.6% of branches (tile); 99.1% and 98.2% (unit) | V13, U13 | 6ad2dd1 |
+| Mutants, stream_unit draw | 85% and 70% | 27 of 30, 20 of 20; survivors C, D and E proved equivalent, E in two parts whose whole-miter proof stays undecided (make check-survivors) | U13, M2 | 6ad2dd1, 103e5c2 |
+| Mutants, bba_tile draw | 85% and 70% | 29 of 30, 20 of 20; survivor A caught by test=bank_conflict and its rule proved on the picker; survivor B bounded (make check-survivors) | V13, M2 | 6ad2dd1, 103e5c2 |
+| Cells, stream_unit | 13,000 planned (setting 26,000, bar 39,000) | 13,031 logic cells (buffers and ties aside) | U13 | 6ad2dd1 |
+| Cells, bba_tile own | 56,000 planned (setting 112,000, bar 168,000) | 56,277 logic cells (buffers and ties aside) | V13 | 6ad2dd1 |
+| Routed cells, whole tile | about 226,000 (first estimate) | 216,212: 8 x 15,804 in the units and 89,780 at the top (flow summaries, fill and taps aside) | W6 | 6ad2dd1 |
+| Die area, stream_unit | at most 12,000 um2 (goal) | 11,548 um2, 110.8 x 104.2 um | U13 | 6ad2dd1 |
+| Die area, bba_tile | at most 158,000 um2 (goal) | 153,002 um2 | V13 | 6ad2dd1 |
+| SLVT share | at most 28% | unit 10.5% of 15,804 routed cells, top 6.5% of 89,780 (flow summaries, fill aside); make check-vt: 8.9% of the placed unit | W6 | 6ad2dd1 |
+| Unit utilization | 54% | 55.0% of the core at placement (make check-floorplan-stream_unit) | W6 | 6ad2dd1 |
+| Outline | about 2:1 | 553.4 x 276.5 um, 2.00:1 | W6 | 6ad2dd1 |
+| Channels between units | at most 12 um | 11.976 um (make check-floorplan-bba_tile) | W6 | 6ad2dd1 |
+| PLL keep-out, blockage and routing | 10 um keep-out, no signal routing over the PLL below M8 | no cell within 10 um; blockages on M1-M7 but a 0.5 um pin strip; 0 signal wires or vias on M1-M7 over the PLL beyond that strip, of 2,095,374 (make check-pll-routing) | W6 | 6ad2dd1 |
+| Read latency, farthest bank | at most 10 cycles | 8 cycles (RTL assertion in every run) | V13 | 6ad2dd1 |
+| IR drop, unit | 0.5% | VDD 0.224%, VSS 0.229% | U13 | 6ad2dd1 |
+| IR drop, top, fed at the bumps | 1.5% | VDD 1.28% (8.9 mV), VSS 1.12% (7.9 mV), VDD_PLL 0.23%, each unit counted with its own run's power | V13 | 6ad2dd1 |
+| DRC, LVS and routing, unit | clean | clean, 0 router markers; three further draws of 36 windows (seeds 1 to 3) pass, 0 judged markers; the four draws cover 74 of 132 windows (the same layout since release 1.0) | U13, D1, D3 | 6ad2dd1, f552863, 7e452ef |
+| DRC, LVS and routing, top | clean | clean, 0 router markers; the default draw and two further draws of 314 windows (seeds 1 and 2) pass with 0 judged markers and cover 517 of 1,568 windows of layout T11 | V13, D8 | 6ad2dd1, 14136d0 |
+| Scan shift through every chain | passes | 8 top chains, each through its unit's 4 chains, and the unit's 4 chains alone (make check-scan-shift) | W6 | 6ad2dd1 |
+| No control output unknown after reset | passes | passes (make check-reset-x) | W6 | 6ad2dd1 |
 
 ## Use
 
@@ -79,12 +77,14 @@ tile and the coverage check of the unit, synthesizes both levels, places the str
 unit, proves its placed netlist equal to the RTL, runs the early sign-off of both
 levels, checks the floorplan and scan targets, and shows the bump generator, the flat
 timing script, the port timing script and the hand-off manifest failing on their bad
-cases. Make runs three targets at a time, so that the sign-off command's checks run
-beside synthesis and placement, and the layout steps take four threads each. A fresh
-clone ran .ci/run with an empty HOME in 12 minutes 12 seconds at commit 14136d0, beside
-the streaming unit's sign-off run U12 (run record runs/t11_reset_view.rst, section 6). A
-full make signoff from a clean checkout took 2 hours 17 minutes with THREADS=8 up to the
-top's record check (run W5); the hand-off views took 27 s more. Other targets:
+cases, and the bench failing on each recorded RTL fault in tests/cases/bench_faults.
+Make runs three targets at a time, so that the sign-off command's checks run beside
+synthesis and placement, and the layout steps take four threads each. A fresh clone ran
+.ci/run with an empty HOME in 15 minutes 7 seconds at commit 6ad2dd1, beside run W6's
+own checks and the streaming unit's sign-off run U13 (run record
+runs/w6_reserved_bits.rst, section 4). A full make signoff from a clean checkout took 2
+hours 17 minutes with THREADS=8 up to the top's record check (run W5); the hand-off
+views took 27 s more. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -95,6 +95,7 @@ top's record check (run W5); the hand-off views took 27 s more. Other targets:
 | `make forwarded-clock` | the offset of core_clk_out from the register mean at SS and FF, for integration |
 | `make port-timing` | each core-clock port group against core_clk_out at SS and FF, for integration |
 | `make flat-timing` | flat timing, the clock tree and the unit port budgets across both levels (its failing cases first) |
+| `make check-bench-faults` | each recorded RTL fault applied to a copy of the RTL, where the named bench run must fail with the named line |
 | `make check-survivors` | formal proofs for the surviving mutants (and `check-survivors-case`, `check-survivors-open`) |
 | `make model` | model checks of the scheduler protocol (needs the Debian package rumur) |
 | `make signoff` | every level to GDS, the own checks on the final layouts, the whole sign-off at the release bars one level at a time, and the hand-off |
@@ -133,23 +134,20 @@ ECO stage of the top's flow (flow/bba_tile/eco.tcl) is part of the flow and ran 
 as on T10; no earlier ECO or metal change is left outside it.
 
 Closed: the specification, interface and review table, the scheduler protocol models,
-the RTL of both levels, the testbench with its twelve runs, constraints by mode, both
-levels' layouts, the whole sign-off of both levels at the release bars of release 1.2
-(runs U11 and V11 of run W4 at 0d6d871, SIGNOFF PASS each) and of the streaming unit at
-14136d0 (run U12), every check of the top's run V12 at 14136d0 but the record, flat
-timing across both levels with every unit port budget met, clock insertion and skew
+the RTL of both levels, the testbench with its twelve runs and its reserved-bit check,
+constraints by mode, both levels' layouts, the whole sign-off of both levels at the
+release bars of release 1.3 (runs U13 and V13 of run W6 at 6ad2dd1, SIGNOFF PASS each),
+flat timing across both levels with every unit port budget met, clock insertion and skew
 across both levels, the forwarded clock's offset and the core-clock port timing for
 integration, scan shift through every chain, the four-state reset check, the floorplan
 checks with the PLL's routing, the hand-off views of both levels with their manifests,
 the further DRC draws (runs D1 and D3 of the unit, run D8 of the top's layout T11),
 formal proofs for all five surviving mutants (run M2), survivor E in two parts, a
-testbench case that catches survivor A (run B2), and coverage in CI on every landing
+testbench case that catches survivor A (run B2), a recorded RTL fault that the bench
+must catch in CI (make check-bench-faults, run B7), and coverage in CI on every landing
 (commit f65babb). signoff/pending is empty.
 
-Open: the top's sign-off at the release bars at commit 14136d0. Its run V12 failed the
-record check alone, because the mend moved the count of excepted endpoints from 300 to
-270. Run R4 renewed runs/signoff.csv (excepted endpoints 270), and the top's release
-run must be repeated on it. What integration must still supply or confirm, and the weaknesses below, are in
+Open: what integration must still supply or confirm, and the weaknesses below, are in
 the release notes. make check-survivors-open still fails: the proof of survivor E on
 the whole miter, which the two-part proof decides, and the proof of the write master
 stage of E's second environment rule end undecided at their time-outs and stay in as
@@ -165,9 +163,9 @@ at its time-out (make check-survivors-open fails on both); survivors C and D are
 equivalent only where their outputs are sampled and from a zero power-up state, and B's
 bound holds for one unit behind its own slice; the sign-off command's register pairing
 is no full proof at either level (1,197 of 25,748 compare points at the top and 396 of
-11,375 in the unit rest on 20,000 random cycles, runs V12 and U12); the DRC deck ran on
+11,375 in the unit rest on 20,000 random cycles, runs V13 and U13); the DRC deck ran on
 drawn windows only: four draws of the unit cover 74 of its 132 windows and three draws of
-the top's layout T11 cover 517 of its 1,568 (runs V12 and D8), each with no judged
+the top's layout T11 cover 517 of its 1,568 (runs V13 and D8), each with no judged
 marker, and the other windows are judged by no run; the tile's Liberty views carry no
 arcs for the ports on the PLL-generated core clock, for which make port-timing gives
 integration the figures; flat timing uses one extraction corner for SS and FF, as the
@@ -194,4 +192,10 @@ a width, leave the 300-cycle reset out of the bus states, and can read only rese
 at the fifth rise; the core port leaves its refusal a few core cycles after the bridge
 sees the end of a core reset, ahead of any new request for the clocks of the
 specification, and a much slower core clock would only end such a request with an
-error.
+error; the reserved-bit check takes the counters and ID as full 32-bit fields, reads
+the whole map in every run but the workload just after bring-up, where most fields hold
+reset values, checks the read of a refused access for 0 only where the caller does,
+never writes the read-only registers or the counters with reserved bits set, and uses
+no unaligned address (run B7); with the reserved-bit check the bench no longer reaches
+the bridge's wait in its reference start state for an earlier PLL_CTRL acknowledge to
+fall, which the bench of commit 1fe9636 reached (runs B7 and V13).
